@@ -1,0 +1,528 @@
+Coverage recorder interface
+===========================
+
+``ecr_top`` bins screen-space primitives into 32x32-pixel bins and replays
+each bin as 8x8-pixel coverage masks on eight coverage ports. This page
+specifies what you see at the ports and registers. It is written so that you
+can verify the block from it alone.
+
+Every time below is in cycles of ``core_clk`` unless it names ``apb_clk``. A
+signal sampled "at an edge" is sampled at a rising edge of its own clock. A
+transfer on a valid/ready port takes place at each rising edge at which both
+valid and ready are high. Once valid is high it stays high, with its payload
+unchanged, until the transfer.
+
+Ports
+-----
+
+.. list-table:: Ports of ``ecr_top``
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - north
+     - Core clock, 1.1 GHz (0.909 ns) in functional mode, 100 MHz in scan shift
+   * - ``core_rst_n``
+     - in
+     - north
+     - Core reset, asserted low, asynchronous to ``core_clk``
+   * - ``prim_valid``, ``prim_ready``
+     - in, out
+     - north
+     - Primitive input handshake
+   * - ``prim_data[319:0]``
+     - in
+     - north
+     - Primitive word (see `Primitive word`_)
+   * - ``replay_valid``, ``replay_ready``
+     - in, out
+     - south
+     - Replay command handshake
+   * - ``replay_bin[15:0]``
+     - in
+     - south
+     - Bin to replay: ``[6:0]`` bin column, ``[13:7]`` bin row, ``[15:14]`` zero
+   * - ``replay_done_valid``, ``replay_done_ready``
+     - out, in
+     - south
+     - Completion handshake, one transfer for each replay command
+   * - ``replay_done_bin[15:0]``
+     - out
+     - south
+     - ``replay_bin`` of the completed command, as given
+   * - ``replay_done_error``
+     - out
+     - south
+     - 1 when the command named a bin that this slice does not hold
+   * - ``replay_binned``
+     - out
+     - south
+     - 1 when every accepted primitive has been appended to its bins
+   * - ``replay_store_full``
+     - out
+     - south
+     - 1 while an append waits for free record slots
+   * - ``cov_valid[7:0]``, ``cov_ready[7:0]``
+     - out, in
+     - south
+     - Coverage handshake, bit k for tile k
+   * - ``cov_mask[511:0]``
+     - out
+     - south
+     - Coverage mask, ``[64k+63:64k]`` for tile k
+   * - ``cov_tag[127:0]``
+     - out
+     - south
+     - Primitive tag, ``[16k+15:16k]`` for tile k
+   * - ``cov_pos[159:0]``
+     - out
+     - south
+     - Stamp position, ``[20k+19:20k]`` for tile k
+   * - ``apb_clk``, ``apb_rst_n``
+     - in
+     - west
+     - APB clock (100 MHz) and reset, asserted low, asynchronous to
+       ``apb_clk`` and to ``core_clk``
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - west
+     - APB3 control
+   * - ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+     - in
+     - west
+     - APB3 address and write data
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - west
+     - APB3 read data, ready and error
+   * - ``scan_en``
+     - in
+     - south
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in[57:0]``, ``scan_out[57:0]``
+     - in, out
+     - south
+     - Scan chains (see `Scan`_)
+
+The parameter ``STAMP_PIXELS`` is 64, so a stamp is 8x8 pixels and
+``cov_pos`` is 20 bits a tile.
+
+Coordinates and edges
+---------------------
+
+Screen coordinates are fixed point with 12 integer and 7 fractional bits, in
+units of 1/128 pixel. The centre of pixel (px, py) lies at x = 128 px + 64 and
+y = 128 py + 64. y grows downward. A bin is 32x32 pixels, so bin (bx, by)
+holds pixels 32 bx to 32 bx + 31 across and 32 by to 32 by + 31 down. Bin
+coordinates are 7 bits. A stamp is 8x8 pixels, and stamp coordinates are 9
+bits on the screen and 2 bits within a bin.
+
+An edge is E(x, y) = A x + B y + C, evaluated at pixel centres, with A and B
+signed 20-bit and C signed 39-bit integers. A pixel is inside an edge when
+E > 0, or when E = 0 and the edge is a top or left edge. An edge is a top or
+left edge when A > 0, or when A = 0 and B > 0. A pixel is covered by a
+primitive when it is inside all three edges and inside the primitive's stamp
+box. This is the rasterization that replay reproduces bit for bit.
+
+Primitive word
+--------------
+
+.. list-table:: ``prim_data`` fields
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[19:0]``
+     - A0
+     - Edge 0 coefficient A, signed
+   * - ``[39:20]``
+     - B0
+     - Edge 0 coefficient B, signed
+   * - ``[78:40]``
+     - C0
+     - Edge 0 constant C, signed
+   * - ``[157:79]``
+     - edge 1
+     - A1, B1, C1 in the same order
+   * - ``[236:158]``
+     - edge 2
+     - A2, B2, C2 in the same order
+   * - ``[252:237]``
+     - tag
+     - Primitive tag, returned on ``cov_tag``
+   * - ``[259:253]``
+     - bin_x_min
+     - First bin column
+   * - ``[266:260]``
+     - bin_x_max
+     - Last bin column
+   * - ``[273:267]``
+     - bin_y_min
+     - First bin row
+   * - ``[280:274]``
+     - bin_y_max
+     - Last bin row
+   * - ``[289:281]``
+     - stamp_x_min
+     - First stamp column of the stamp box
+   * - ``[298:290]``
+     - stamp_x_max
+     - Last stamp column
+   * - ``[307:299]``
+     - stamp_y_min
+     - First stamp row
+   * - ``[316:308]``
+     - stamp_y_max
+     - Last stamp row
+   * - ``[319:317]``
+     - reserved
+     - Ignored
+
+The bin range and the stamp box are inclusive. The bin range says which bins
+to visit. The stamp box limits coverage, and a stamp outside it is never
+emitted.
+
+Bin ownership and the grid
+--------------------------
+
+Four slices share the screen in a 2x2 interleave. This slice owns bin
+(bx, by) when bx mod 2 equals ``GRID.phase_x`` and by mod 2 equals
+``GRID.phase_y``. A bin is in the grid when bx < ``GRID.bins_x``,
+by < ``GRID.bins_y`` and its local index is below 1,024. The local index of an
+owned bin is
+
+    index = (by >> 1) * W + (bx >> 1), with W = (bins_x + 1 - phase_x) >> 1
+
+Only owned bins in the grid hold records. With the reset grid of 64x64 bins
+the slice owns 1,024 bins, which is the most that it can hold.
+
+Binning
+-------
+
+A primitive is accepted at its ``prim_valid`` transfer. The slice then visits
+every owned bin in the grid within the bin range, row by row from
+(bin_x_min, bin_y_min), at one bin a cycle. For each bin it forms a record
+(see `Record`_) and appends it to the bin's list, unless the bin is culled.
+A bin is culled when the stamp box does not reach into the bin, or when some
+edge is negative at every pixel centre of the bin after the fill rule's bias
+(see `Record`_). A culled bin holds no pixel of the primitive, so binning
+never drops a bin that holds a covered pixel.
+
+``prim_ready`` is high when the slice has room for a primitive. It is low
+while earlier primitives that are still being visited fill the writer's input
+stages, while ``CONTROL.binning`` is 0, and while the core is in reset or
+clearing its bin table (see `Resets`_). A primitive of one bin therefore
+follows another at one a cycle.
+
+``replay_binned`` is high when no accepted primitive remains to be visited and
+no append is on its way into a list. It is low from the cycle after a
+``prim_valid`` transfer until the primitive's last record is in its list.
+Before you replay a bin for the last time in a frame, wait for
+``replay_binned`` after the frame's last primitive transfer. Earlier replays
+may run at any time, and are how you drain a full store.
+
+``replay_store_full`` is high while an append waits because fewer than two
+record slots are free. While it is high, binning makes no progress until
+replay frees slots, so you must replay bins that hold records, even before
+binning of the frame ends, and replay them again later.
+
+Record
+------
+
+A record is the 256-bit form of one primitive in one bin. The slice stores it
+and sends it to a tile, and it is not visible at the ports. It is specified
+because its rounding sets what replay can reproduce.
+
+For each edge the record keeps A and B as given and replaces C with
+
+    C' = sat( A (4096 bx + 64) + B (4096 by + 64) + C + bias )
+
+which is E at the centre of the bin's first pixel. bias is 0 for a top or left
+edge and -1 otherwise. sat() clamps to the range from -2^32 to 2^32. Inside a
+bin the step from the first pixel centre is at most 128 x 31 (|A| + |B|), below
+2^32, so the clamp never changes the sign of E + bias at a pixel centre, and
+a pixel is inside exactly when C' + 128 A i + 128 B j >= 0 at offset (i, j).
+
+.. list-table:: Record fields
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[19:0]``, ``[39:20]``, ``[73:40]``
+     - A0, B0, C'0
+     - Edge 0, C' as 34-bit signed
+   * - ``[147:74]``
+     - edge 1
+     - A1, B1, C'1
+   * - ``[221:148]``
+     - edge 2
+     - A2, B2, C'2
+   * - ``[237:222]``
+     - tag
+     - Primitive tag
+   * - ``[239:238]``, ``[241:240]``
+     - box x min, max
+     - Stamp columns within the bin, 0 to 3
+   * - ``[243:242]``, ``[245:244]``
+     - box y min, max
+     - Stamp rows within the bin, 0 to 3
+   * - ``[255:246]``
+     - next
+     - Slot of the next record of the bin
+
+The box is the stamp box clipped to the bin, in 8x8 units.
+
+Replay
+------
+
+A replay command names a bin at a ``replay_valid`` transfer. The slice takes
+the bin's list, which empties the bin, and sends each record in append order
+to a tile. Each tile steps an 8x8 stamp over the record's box, row by row from
+(box x min, box y min), and emits one stamp a cycle on its coverage port.
+Every stamp in the box is emitted, including stamps whose mask is 0.
+
+.. list-table:: Coverage payload of tile k
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Field
+     - Meaning
+   * - ``cov_mask[64k+8r+c]``
+     - Pixel at column c and row r of the stamp is covered
+   * - ``cov_tag[16k+15:16k]``
+     - The primitive's tag
+   * - ``cov_pos[20k+1:20k]``
+     - Stamp column within the bin
+   * - ``cov_pos[20k+3:20k+2]``
+     - Stamp row within the bin
+   * - ``cov_pos[20k+19:20k+4]``
+     - ``replay_bin`` of the command
+
+The pixel at column c and row r of a stamp at stamp column s and stamp row t of
+bin (bx, by) is screen pixel (32 bx + 8 s + c, 32 by + 8 t + r).
+
+Tiles are chosen round robin among the enabled tiles that can take a record.
+Within one tile, records come out in the order they were sent and stamps in
+stepping order. Between tiles there is no order. When ``TILE_ENABLE`` is 0,
+replay stops sending records until a tile is enabled again.
+
+After the last stamp of a command's records has been taken on its coverage
+port, the slice returns the command on the completion port, with
+``replay_done_bin`` equal to ``replay_bin``. Completions come out in command
+order. A command for a bin that holds no record completes with no coverage.
+A command whose bin is not owned, not in the grid, or has
+``replay_bin[15:14]`` nonzero completes with ``replay_done_error`` set and no
+coverage.
+
+``replay_ready`` is low while ``CONTROL.replay`` is 0, while the command queue
+is full, and while the core is in reset or clearing its bin table. The queue
+holds four commands that have not started, and at most eight commands are
+between their transfer and their completion. When ``replay_done_ready`` stays
+low, replay stops once eight commands await completion.
+
+Performance
+-----------
+
+A record whose box holds n stamps keeps its tile busy for n cycles. With
+records of eight or more stamps, all eight tiles enabled and every
+``cov_ready`` high, the slice tests 512 pixels a cycle. This holds for bins of
+any number of records, one included, because the slice takes one bin a cycle
+and sends one record a cycle.
+
+The replay latency is the number of cycles from a command's transfer to the
+transfer of its first stamp, with an idle slice and ``cov_ready`` high. It is
+at most 10. It contains the take of the bin, so it bounds the time from the
+record store read to coverage out.
+
+Ordering and collisions
+-----------------------
+
+.. list-table:: Requests that meet on one resource
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Appends to a bin and a replay of it
+     - Every record appended is replayed exactly once. A record of a primitive
+       whose last bin was appended before the command's transfer
+       (``replay_binned`` high at the transfer, with no primitive transfer in
+       between) is in that replay. A record of a primitive that is still being
+       visited goes into that replay or the next one of its bin. That order is
+       free.
+   * - Two replays of one bin
+     - The first returns every record that it finds, and the second only
+       records appended after the first took the bin. Back to back, the second
+       completes with no coverage.
+   * - Record reads and appends on one record store bank
+     - The read goes first and the append waits a cycle. Nothing else is seen.
+   * - Record order within a bin
+     - Append order, which is primitive transfer order.
+   * - Completions
+     - Command order.
+
+Registers
+---------
+
+APB3 reads and writes take two ``apb_clk`` cycles and never stall after reset.
+``apb_paddr[1:0]`` is ignored. A read of an address that is not listed, or a
+write to one that is not listed or not writable, sets ``apb_pslverr``, reads
+0 and changes nothing.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 12 18 10 15 45
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x45435231
+     - Block identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x3
+     - ``[0]`` binning enable, ``[1]`` replay enable
+   * - 0x008
+     - ``GRID``
+     - RW
+     - 0x4040
+     - ``[7:0]`` bins_x, ``[15:8]`` bins_y, ``[16]`` phase_x, ``[17]`` phase_y
+   * - 0x00C
+     - ``TILE_ENABLE``
+     - RW
+     - 0xFF
+     - ``[7:0]`` tile k may take records when bit k is 1
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 0x0
+     - ``[0]`` configuration transfer pending, ``[1]`` snapshot pending,
+       ``[2]`` core ready (out of reset, bin table clear, configuration held)
+   * - 0x014
+     - ``SNAPSHOT``
+     - WO
+     -
+     - Writing any value copies every counter into the counter registers
+   * - 0x040
+     - ``PRIMITIVES``
+     - RO
+     - 0
+     - Primitives accepted
+   * - 0x044
+     - ``RECORDS_WRITTEN``
+     - RO
+     - 0
+     - Records appended (record store writes)
+   * - 0x048
+     - ``BINS_CULLED``
+     - RO
+     - 0
+     - Owned bins in the grid that were culled
+   * - 0x04C
+     - ``PRIMITIVES_DROPPED``
+     - RO
+     - 0
+     - Primitives that gave no record
+   * - 0x050
+     - ``REPLAYS``
+     - RO
+     - 0
+     - Replay commands accepted, errors included
+   * - 0x054
+     - ``RECORDS_READ``
+     - RO
+     - 0
+     - Record store reads
+   * - 0x058
+     - ``TABLE_ACCESSES``
+     - RO
+     - 0
+     - Cycles with a bin table read or write, the clear included
+   * - 0x05C
+     - ``TILE_CLOCK_CYCLES``
+     - RO
+     - 0
+     - Cycles with at least one tile clock enabled, reset aside
+
+Configuration registers are copied to the core as one set after each write.
+The copy lands within 12 ``core_clk`` cycles plus 4 ``apb_clk`` cycles, and
+``STATUS[0]`` is 1 until it has landed. A primitive or replay command uses the
+configuration held by the core at its transfer. Change ``GRID`` only while no
+primitive is being binned and no replay is in flight, since records are
+placed and found by the grid in force.
+
+The counters count in the core and wrap at 2^32. Reading a counter register
+returns the value copied at the last ``SNAPSHOT`` write that has completed
+(``STATUS[1]`` back to 0). Counters and their copies clear at a core reset.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are asynchronous and each passes a two-flop
+synchronizer in its own domain. Both clocks must run during reset. Hold
+``core_rst_n`` low for at least 8 ``core_clk`` cycles and ``apb_rst_n`` low
+for at least 4 ``apb_clk`` cycles.
+
+.. list-table:: Effect of each reset alone
+   :header-rows: 1
+   :widths: 25 37 38
+
+   * - Item
+     - ``core_rst_n`` alone
+     - ``apb_rst_n`` alone
+   * - Primitives, records, bin lists, replay commands, coverage in flight
+     - Discarded. Every bin is empty afterwards.
+     - Unaffected
+   * - Counters and their copies
+     - Cleared
+     - Unaffected
+   * - Configuration registers
+     - Keep their values. The core takes them again before it accepts a
+       transfer.
+     - Return to reset values, which the core then takes as after a write
+   * - Outputs of the other domain
+     - ``apb_pready`` and reads go on. ``STATUS[2]`` reads 0.
+     - ``prim_ready``, ``replay_ready`` and coverage go on
+   * - Pending configuration or snapshot transfer
+     - Restarted after the reset, so the core ends with the registers' values
+     - Abandoned. The core keeps the last set it took until the reset
+       values arrive.
+
+The core reset reaches the core logic 2 to 3 cycles after ``core_rst_n``
+falls, and the tiles one cycle later. A transfer that takes place in the 4
+cycles after ``core_rst_n`` falls may be accepted and is then discarded with
+the rest of the traffic. From the fifth cycle on, ``prim_ready``,
+``replay_ready`` and ``cov_valid`` are 0 and ``replay_done_valid`` is 0.
+After ``core_rst_n`` rises, the slice clears its bin table for 128 cycles and
+takes the configuration. Only then do ``prim_ready`` and ``replay_ready``
+rise, and no transfer is accepted before. ``replay_binned`` is 1 and
+``replay_store_full`` is 0 from the fifth cycle of the reset on.
+
+After ``apb_rst_n`` rises, ``apb_pready`` stays low until the synchronized
+reset has released (2 to 3 ``apb_clk`` cycles). A transfer that starts in that
+time waits and then completes normally.
+
+Scan
+----
+
+``scan_in[6k+5:6k]`` and ``scan_out[6k+5:6k]`` are the six chains of tile k.
+``scan_in[56:48]`` feed nine chains of the top's ``core_clk`` flops and
+``scan_in[57]`` one chain of its ``apb_clk`` flops. Each chain holds at most
+700 flops of one clock. With ``scan_en`` high every clock gate is open and
+each chain shifts one bit a cycle. The chains' order and length are given in
+the hand-off views.
