@@ -186,8 +186,10 @@ Primitive word
      - Ignored
 
 The bin range and the stamp box are inclusive. The bin range says which bins
-to visit. The stamp box limits coverage, and a stamp outside it is never
-emitted.
+to visit, and it must hold every bin that the stamp box reaches, because a
+bin outside the range is never visited. The stamp box limits coverage, and a
+stamp outside it is never emitted. An empty stamp box (a minimum above its
+maximum) culls every bin that is visited.
 
 Bin ownership and the grid
 --------------------------
@@ -200,8 +202,10 @@ owned bin is
 
     index = (by >> 1) * W + (bx >> 1), with W = (bins_x + 1 - phase_x) >> 1
 
-Only owned bins in the grid hold records. With the reset grid of 64x64 bins
-the slice owns 1,024 bins, which is the most that it can hold.
+Only owned bins in the grid hold records, and a bin outside the grid is
+skipped without being counted as culled. With the reset grid of 64x64 bins
+the slice owns 1,024 bins, which is the most that it can hold. A larger grid
+is cut at local index 1,024, which can fall partway along a row of bins.
 
 Binning
 -------
@@ -244,7 +248,8 @@ For each edge the record keeps A and B as given and replaces C with
 
     C' = sat( A (4096 bx + 64) + B (4096 by + 64) + C + bias )
 
-which is E at the centre of the bin's first pixel. bias is 0 for a top or left
+which is E at the centre of the bin's first pixel plus the fill rule's bias,
+clamped. bias is 0 for a top or left
 edge and -1 otherwise. sat() clamps to the range from -2^32 to 2^32. Inside a
 bin the step from the first pixel centre is at most 128 x 31 (|A| + |B|), below
 2^32, so the clamp never changes the sign of E + bias at a pixel centre, and
@@ -353,16 +358,15 @@ Ordering and collisions
    * - Case
      - Outcome
    * - Appends to a bin and a replay of it
-     - Every record appended is replayed exactly once. A record of a primitive
-       whose last bin was appended before the command's transfer
-       (``replay_binned`` high at the transfer, with no primitive transfer in
-       between) is in that replay. A record of a primitive that is still being
-       visited goes into that replay or the next one of its bin. That order is
-       free.
+     - Every record appended is replayed exactly once. If ``replay_binned``
+       is high at an edge at or before the command's transfer, every record of
+       the primitives transferred before that edge is in that replay or an
+       earlier one of its bin. A record of a primitive that is still being
+       visited goes into that replay or a later one. That order is free.
    * - Two replays of one bin
      - The first returns every record that it finds, and the second only
-       records appended after the first took the bin. Back to back, the second
-       completes with no coverage.
+       records appended after the first took the bin. Back to back, with no
+       append to the bin between them, the second completes with no coverage.
    * - Record reads and appends on one record store bank
      - The read goes first and the append waits a cycle. Nothing else is seen.
    * - Record order within a bin
@@ -437,7 +441,8 @@ write to one that is not listed or not writable, sets ``apb_pslverr``, reads
      - ``PRIMITIVES_DROPPED``
      - RO
      - 0
-     - Primitives that gave no record
+     - Primitives that gave no record, those whose bins all belong to
+       other slices included
    * - 0x050
      - ``REPLAYS``
      - RO
@@ -503,15 +508,16 @@ for at least 4 ``apb_clk`` cycles.
      - Abandoned. The core keeps the last set it took until the reset
        values arrive.
 
-The core reset reaches the core logic 2 to 3 cycles after ``core_rst_n``
-falls, and the tiles one cycle later. A transfer that takes place in the 4
-cycles after ``core_rst_n`` falls may be accepted and is then discarded with
-the rest of the traffic. From the fifth cycle on, ``prim_ready``,
-``replay_ready`` and ``cov_valid`` are 0 and ``replay_done_valid`` is 0.
+Count the rising edges of ``core_clk`` after ``core_rst_n`` falls. The core
+reset reaches the core logic at the third or fourth edge, and the tiles one
+edge later. A transfer at one of the first five edges may be accepted, and is
+then discarded with the rest of the traffic. From the sixth edge on,
+``prim_ready``, ``replay_ready``, ``cov_valid`` and ``replay_done_valid`` are
+0.
 After ``core_rst_n`` rises, the slice clears its bin table for 128 cycles and
 takes the configuration. Only then do ``prim_ready`` and ``replay_ready``
 rise, and no transfer is accepted before. ``replay_binned`` is 1 and
-``replay_store_full`` is 0 from the fifth cycle of the reset on.
+``replay_store_full`` is 0 from the sixth edge of the reset on.
 
 After ``apb_rst_n`` rises, ``apb_pready`` stays low until the synchronized
 reset has released (2 to 3 ``apb_clk`` cycles). A transfer that starts in that

@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults that they could show. A second review worked the binning and replay
+protocol through in the same way (cases S1 to S5). Every fix below is in the
+plan or in *Coverage recorder interface*. A row is closed when the test or run
+that covers it passes.
+
+Bench runs are named by their ``+test`` argument. Model runs are described in
+*Protocol models*. Layout checks are the floorplan check in CI and the first
+placements.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 29 8 26 24 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The check for two free slots ran ahead of L but slots left the map in
+       M. Two appends to new bins pass the check one cycle apart with two
+       slots free, and the second reaches M with one slot or none. It takes a
+       slot of another list, or stalls in M and blocks the take that would
+       free slots.
+     - critical
+     - Reserve two slots at entry to L from a free count that excludes the
+       reservations in L and M. M returns one when the bin was open. The
+       allocator offers two ready slots a cycle.
+     - Pipeline model with the fix removed. ``+test=store_full`` at two,
+       three and four free slots while replay drains.
+     - open
+   * - R2
+     - A hold lost the landed-write bypass. A take reads a bin at the edge
+       where an append to it writes. The pipeline then holds for a store bank
+       conflict, and after the hold the take rebuilds the bin from its stale
+       read. The walk misses the record and the reserved slot leaks.
+     - critical
+     - While the pipeline holds, M keeps its merged entry and goes on merging
+       from W. Slots leave the allocator only when M advances.
+     - Pipeline model with the W hold. ``+test=collisions`` with walk reads
+       and appends on one store bank and same-bin appends and takes on
+       consecutive cycles.
+     - open
+   * - R3
+     - A take of an empty bin freed slot 0, the cleared tail field. Slot 0 is
+       usually a live head, so a later append overwrites another bin's record.
+     - major
+     - A take that finds a count of 0 sends nothing and frees nothing.
+     - Both protocol models. ``+test=empty_replays`` with a never-written bin
+       and one bin replayed twice back to back.
+     - open
+   * - R4
+     - The record store did not fit the hub. Four back-to-back pairs had
+       eight pin edges for six columns, the end macros faced tiles that the
+       top can reach only on M7, and 10 um columns left no room for taps.
+     - critical
+     - Four face-to-face pairs, each facing its own logic column of at least
+       10 um, with taps placed by script. The die grows to about 650 x 130 um.
+     - Floorplan check (macro orientation, pin sides, keep-outs, tap
+       distance). First top placement and its early tap check.
+     - open
+   * - R5
+     - The top's estimate left out about 8,400 hold buffers on the 1,680
+       macro inputs and undercounted the free map.
+     - major
+     - Balance the SRAM clock pins to arrive no later than their driving
+       registers and report hold buffers at each macro. Estimate the top at
+       about 22,000 cells and correct it from the first synthesis.
+     - Cell count of the first synthesis by unit and hold buffer count after
+       the first clock tree.
+     - open
+   * - R6
+     - The hub's 46 mW of SRAM power under about four bumps a rail gives 1.8%
+       to 3.6% drop at full load, against a top share of 1.8%.
+     - major
+     - Share the drop as 0.4% in a tile and 2.0% at the top. Estimate the
+       drop on the first floorplan and size the M8 and M9 straps over the
+       hub from it.
+     - Early IR estimate on the first top floorplan, the top's IR check and
+       the summed-drop script.
+     - open
+   * - R7
+     - A 32x32 triangle 16 pixels into a bin gives the slice one record of
+       2x2 stamps and 256 pixel tests a cycle. At eight stamps a record every
+       change of bin must hide its take.
+     - major
+     - Count the eight stamps within the bin, use bin-aligned bin-sized
+       triangles at full load, and take the next bin during the current walk.
+     - ``+test=workload`` (512 pixel tests a cycle) and ``+test=small_bins``
+       with 8-stamp records across many bins.
+     - open
+   * - R8
+     - A core reset alone after an even number of configuration transfers
+       left both toggles at 0. The core saw no change and binned with the
+       reset grid while APB read back the programmed one.
+     - major
+     - Restart both ends of each handshake from a known phase on either
+       reset, and take the configuration again before the first transfer.
+     - ``+test=core_reset`` and ``+test=apb_reset`` after even and odd
+       numbers of writes, in mid-traffic, with an access in the first cycle
+       after the reset.
+     - open
+   * - R9
+     - The tile clock gates were closed during reset, so tile flops saw no
+       edge, ``cov_valid`` stayed unknown and a busy tile sent stale coverage
+       after a reset in mid-traffic.
+     - major
+     - Open each tile's clock gate while its reset is asserted.
+     - Four-state simulation with no unknown control output after reset.
+       ``+test=core_reset`` with every tile busy.
+     - open
+   * - R10
+     - The ready outputs stayed high for the synchronizer delay after
+       ``core_rst_n`` fell, and the accepted transfers were lost. An APB write
+       in the first cycle after ``apb_rst_n`` rose completed and was lost.
+     - major
+     - Hold ``apb_pready`` low until the synchronized APB reset releases.
+       State the core's reset window and that a transfer in it is discarded.
+     - ``+test=core_reset`` and ``+test=apb_reset`` with transfers offered
+       across each reset's assertion and in the first cycle after it.
+     - open
+   * - R11
+     - With 8x4 stamps a bin has eight stamp rows, the box needs 10 bits and
+       the record grows to 258 bits.
+     - minor
+     - Keep the box in 8x8 units at both stamp sizes.
+     - Reference model at both stamp sizes. ``+test=edges`` at the stamp size
+       chosen after trial synthesis.
+     - open
+   * - R12
+     - The kit's RAM model ORs writes into the old word and drives unknowns
+       with ``ce_in`` low, and its regfile model has one port and no mask. The
+       bin table would never clear.
+     - minor
+     - Use the project's own models of both macros behind the wrappers.
+     - Bench runs on RTL and on netlists, and the sign-off macro check.
+     - open
+   * - S1
+     - Two banks take the same slots. One bank holds for a cycle on a store
+       conflict while another advances, and both had been offered the same
+       two ready slots, so two lists own one slot.
+     - critical
+     - A record store conflict holds every bank's pipeline for that cycle.
+     - Pipeline model with holds per bank. ``+test=collisions``.
+     - open
+   * - S2
+     - A replay can overtake accepted primitives. A command that arrives while
+       a primitive is still being visited finds its bin without the record,
+       and nothing tells fragment distribution to wait.
+     - major
+     - Add ``replay_binned``, and replay a bin for the last time in a frame
+       only after it is high.
+     - Message model. ``+test=random`` with replays during binning.
+     - open
+   * - S3
+     - A full store hangs the slice. Appends wait for slots that only replay
+       frees, and fragment distribution is never told to replay before
+       binning ends.
+     - critical
+     - Add ``replay_store_full`` and the rule that you replay bins while it
+       is high. Appends wait ahead of L, so takes keep running.
+     - Message model (deadlock). ``+test=store_full``.
+     - open
+   * - S4
+     - Fragment distribution cannot tell when a bin's replay has finished,
+       so it cannot reuse the bin or close a frame.
+     - major
+     - Add the completion port ``replay_done_*``, one transfer for each
+       command after its last stamp, in command order, empty and error
+       commands included.
+     - ``+test=random``, ``+test=empty_replays`` and ``+test=latency``.
+     - open
+   * - S5
+     - Bins of one record run at half the pixel rate. Each bin needs a take
+       and two frees (its record and its tail), and one take every two cycles
+       with one free a cycle sends a record every other cycle.
+     - major
+     - Take bins at one a cycle into a queue of four taken bins, and let the
+       free map take two frees a cycle.
+     - ``+test=small_bins`` with bins of one 8-stamp record, which prints the
+       rate.
+     - open
