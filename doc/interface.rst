@@ -109,8 +109,8 @@ Ports
      - south
      - Scan chains (see `Scan`_)
 
-The parameter ``STAMP_PIXELS`` is 64, so a stamp is 8x8 pixels and
-``cov_pos`` is 20 bits a tile.
+The stamp size (``STAMP_PIXELS``) was fixed at 64 pixels after trial
+synthesis, so a stamp is 8x8 pixels and ``cov_pos`` is 20 bits a tile.
 
 Coordinates and edges
 ---------------------
@@ -378,9 +378,9 @@ Registers
 ---------
 
 APB3 reads and writes take two ``apb_clk`` cycles and never stall after reset.
-``apb_paddr[1:0]`` is ignored. A read of an address that is not listed, or a
-write to one that is not listed or not writable, sets ``apb_pslverr``, reads
-0 and changes nothing.
+``apb_paddr[1:0]`` is ignored. A read of an address that is not listed or of
+``SNAPSHOT``, and a write to an address that is not listed or not writable,
+sets ``apb_pslverr``, reads 0 and changes nothing.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -505,8 +505,8 @@ for at least 4 ``apb_clk`` cycles.
      - ``prim_ready``, ``replay_ready`` and coverage go on
    * - Pending configuration or snapshot transfer
      - Restarted after the reset, so the core ends with the registers' values
-     - Abandoned. The core keeps the last set it took until the reset
-       values arrive.
+     - Abandoned. A transfer already on its way may still land, and the
+       core then takes the reset values after it.
 
 Count the rising edges of ``core_clk`` after ``core_rst_n`` falls. The core
 reset reaches the core logic at the third or fourth edge, and the tiles one
@@ -518,6 +518,9 @@ After ``core_rst_n`` rises, the slice clears its bin table for 128 cycles and
 takes the configuration. Only then do ``prim_ready`` and ``replay_ready``
 rise, and no transfer is accepted before. ``replay_binned`` is 1 and
 ``replay_store_full`` is 0 from the sixth edge of the reset on.
+
+``STATUS[2]`` reads 0 from 4 ``apb_clk`` cycles after ``core_rst_n`` falls,
+and counter reads return 0 from then on until the next snapshot.
 
 After ``apb_rst_n`` rises, ``apb_pready`` stays low until the synchronized
 reset has released (2 to 3 ``apb_clk`` cycles). A transfer that starts in that
