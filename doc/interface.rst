@@ -519,7 +519,7 @@ takes the configuration. Only then do ``prim_ready`` and ``replay_ready``
 rise, and no transfer is accepted before. ``replay_binned`` is 1 and
 ``replay_store_full`` is 0 from the sixth edge of the reset on.
 
-``STATUS[2]`` reads 0 from 4 ``apb_clk`` cycles after ``core_rst_n`` falls,
+``STATUS[2]`` reads 0 from 5 ``apb_clk`` cycles after ``core_rst_n`` falls,
 and counter reads return 0 from then on until the next snapshot.
 
 After ``apb_rst_n`` rises, ``apb_pready`` stays low until the synchronized
