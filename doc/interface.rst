@@ -330,9 +330,9 @@ coverage.
 
 ``replay_ready`` is low while ``CONTROL.replay`` is 0, while the command queue
 is full, and while the core is in reset or clearing its bin table. The queue
-holds four commands that have not started, and at most eight commands are
+holds four commands that have not started, and at most 32 commands are
 between their transfer and their completion. When ``replay_done_ready`` stays
-low, replay stops once eight commands await completion.
+low, replay stops once 32 commands await completion.
 
 Performance
 -----------
