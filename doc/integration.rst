@@ -132,8 +132,8 @@ AND of two flops. Constrain the neighbouring units to these budgets.
 Scan
 ----
 
-The block has 58 scan chains. Chains 0 to 47 are the six chains of each
-tile, chains 48 to 56 hold the top's ``core_clk`` flops and chain 57 its
+The block has 64 scan chains. Chains 0 to 47 are the six chains of each
+tile, chains 48 to 62 hold the top's ``core_clk`` flops and chain 63 its
 ``apb_clk`` flops. Each chain holds at most 700 flops of one clock. Drive
 ``scan_en`` high and both clocks at 100 MHz to shift. ``scan_en`` opens every
 clock gate through its test pin, so no gate needs a test mode of its own.

@@ -104,7 +104,7 @@ Ports
      - in
      - south
      - Scan shift enable, 0 in functional mode
-   * - ``scan_in[57:0]``, ``scan_out[57:0]``
+   * - ``scan_in[63:0]``, ``scan_out[63:0]``
      - in, out
      - south
      - Scan chains (see `Scan`_)
@@ -530,8 +530,8 @@ Scan
 ----
 
 ``scan_in[6k+5:6k]`` and ``scan_out[6k+5:6k]`` are the six chains of tile k.
-``scan_in[56:48]`` feed nine chains of the top's ``core_clk`` flops and
-``scan_in[57]`` one chain of its ``apb_clk`` flops. Each chain holds at most
+``scan_in[62:48]`` feed fifteen chains of the top's ``core_clk`` flops and
+``scan_in[63]`` one chain of its ``apb_clk`` flops. Each chain holds at most
 700 flops of one clock. With ``scan_en`` high every clock gate is open and
 each chain shifts one bit a cycle. The chains' order and length are given in
 the hand-off views.

@@ -31,8 +31,8 @@ module ecr_top (
     output logic         apb_pready,
     output logic         apb_pslverr,
     input  logic         scan_en,
-    input  logic [57:0]  scan_in,
-    output logic [57:0]  scan_out
+    input  logic [63:0]  scan_in,
+    output logic [63:0]  scan_out
 );
 
     logic             rst_n;
@@ -236,6 +236,6 @@ module ecr_top (
     end
 
     // Tie the top chains, which are stitched in layout
-    assign scan_out[57:48] = 10'd0;
+    assign scan_out[63:48] = 16'd0;
 
 endmodule
