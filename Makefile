@@ -1,0 +1,105 @@
+# Coverage recorder build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+RTL_DIR ?= rtl
+TILE := $(BUILD)/ecr_tile
+TOP := $(BUILD)/ecr_top
+
+include tools/tools.mk
+
+RTL := $(wildcard $(RTL_DIR)/*.sv)
+COMMON := $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl)) /opt/signoff/sdc.tcl
+
+# Write a stage's input record, by content, and touch it only when it changes
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+.PHONY: all tile-place tile-clock top-place ci-flow floorplan-check floorplan-check-top test FORCE
+
+all: tile-place
+
+# Tile
+$(TILE)/synth.inputs: $(RTL) tools/synth.tcl constraints/ecr_tile.func.sdc FORCE
+	$(stamp)
+
+$(TILE)/synth.v: $(TILE)/synth.inputs
+	$(call synthesize,ecr_tile,$(TILE))
+
+$(TILE)/floorplan.inputs: $(TILE)/synth.v $(COMMON) flow/ecr_tile/setup.tcl flow/ecr_tile/floorplan.tcl flow/ecr_tile/power.tcl constraints/ecr_tile.func.sdc FORCE
+	$(stamp)
+
+$(TILE)/floorplan.odb $(TILE)/floorplan.def &: $(TILE)/floorplan.inputs
+	$(call layout_stage,flow/ecr_tile/floorplan.tcl,$(TILE),floorplan)
+
+$(TILE)/placed.inputs: $(TILE)/floorplan.def $(COMMON) flow/ecr_tile/place.tcl constraints/ecr_tile.func.sdc FORCE
+	$(stamp)
+
+$(TILE)/placed.odb $(TILE)/placed.def $(TILE)/placed.v &: $(TILE)/placed.inputs
+	$(call layout_stage,flow/ecr_tile/place.tcl,$(TILE),place)
+
+$(TILE)/placed.png: $(TILE)/placed.def flow/common/picture.tcl
+	$(call layout_picture,$<,$@,0.05)
+
+# Abstract and timing views of the placed tile for the top, one session a corner
+$(TILE)/views.inputs: $(TILE)/placed.def $(COMMON) flow/ecr_tile/views.tcl constraints/ecr_tile.func.sdc FORCE
+	$(stamp)
+
+$(TILE)/views/ecr_tile.lef $(TILE)/views/ecr_tile_SS.lib $(TILE)/views/ecr_tile_TT.lib $(TILE)/views/ecr_tile_FF.lib &: $(TILE)/views.inputs
+	$(call layout_stage,flow/ecr_tile/views.tcl,$(TILE),views,FLOW_CORNER=SS)
+	$(call layout_stage,flow/ecr_tile/views.tcl,$(TILE),views_TT,FLOW_CORNER=TT)
+	$(call layout_stage,flow/ecr_tile/views.tcl,$(TILE),views_FF,FLOW_CORNER=FF)
+
+tile-place: $(TILE)/placed.def $(TILE)/placed.png
+
+$(TILE)/clock.inputs: $(TILE)/placed.def $(COMMON) flow/ecr_tile/clock.tcl constraints/ecr_tile.func.sdc FORCE
+	$(stamp)
+
+$(TILE)/clock.odb $(TILE)/clock.def &: $(TILE)/clock.inputs
+	$(call layout_stage,flow/ecr_tile/clock.tcl,$(TILE),clock)
+
+tile-clock: $(TILE)/clock.def
+
+# Top
+$(TOP)/synth.inputs: $(RTL) tools/synth.tcl constraints/ecr_top.func.sdc $(TILE)/views/ecr_tile_SS.lib FORCE
+	$(stamp)
+
+$(TOP)/synth.v: $(TOP)/synth.inputs
+	$(call synthesize,ecr_top,$(TOP),$(TILE)/views/ecr_tile_SS.lib)
+
+$(TOP)/floorplan.inputs: $(TOP)/synth.v $(COMMON) flow/ecr_top/setup.tcl flow/ecr_top/floorplan.tcl flow/ecr_top/power.tcl constraints/ecr_top.func.sdc $(TILE)/views/ecr_tile.lef FORCE
+	$(stamp)
+
+$(TOP)/floorplan.odb $(TOP)/floorplan.def &: $(TOP)/floorplan.inputs
+	$(call layout_stage,flow/ecr_top/floorplan.tcl,$(TOP),floorplan)
+
+$(TOP)/placed.inputs: $(TOP)/floorplan.def $(COMMON) flow/ecr_top/place.tcl constraints/ecr_top.func.sdc FORCE
+	$(stamp)
+
+$(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/placed.inputs
+	$(call layout_stage,flow/ecr_top/place.tcl,$(TOP),place)
+
+$(TOP)/placed.png: $(TOP)/placed.def flow/common/picture.tcl
+	$(call layout_picture,$<,$@,0.4,$(TILE)/views/ecr_tile.lef)
+
+top-place: $(TOP)/placed.def $(TOP)/placed.png
+
+# Hold the placed levels to the floorplan and scan targets
+floorplan-check: $(TILE)/placed.def
+	python3 scripts/check_floorplan.py --level ecr_tile --def $(TILE)/placed.def
+
+floorplan-check-top: $(TOP)/placed.def
+	python3 scripts/check_floorplan.py --level ecr_top --def $(TOP)/placed.def --lef $(TILE)/views/ecr_tile.lef
+
+# Tile through placement, then its placed netlist against the RTL
+ci-flow: $(TILE)/placed.v floorplan-check
+	$(call prove_equivalence,$(TILE)/placed.v,$(TILE)/eqcheck)
+
+test:
+	python3 -m pytest -q tests

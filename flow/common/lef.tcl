@@ -1,0 +1,12 @@
+# Kit layout views
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Read the technology, the cells in three thresholds and the macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeregfile_128x64} {
+    read_lef $platform/lef/$macro.lef
+}

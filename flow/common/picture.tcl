@@ -1,0 +1,12 @@
+# Layout picture of a placed design
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/common/lef.tcl
+if {[info exists ::env(PICTURE_LEF)]} {
+    read_lef $::env(PICTURE_LEF)
+}
+read_def $::env(PICTURE_DEF)
+# Show cells and signal pins, and leave out the grid, which covers them
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} $::env(PICTURE_PNG)

@@ -1,0 +1,47 @@
+# Tile placement
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+set build $::env(FLOW_BUILD)
+source $flow_dir/common/liberty.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/checks.tcl
+read_db $build/floorplan.odb
+read_sdc constraints/ecr_tile.func.sdc
+source $flow_dir/common/rc.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# Spread the cells, timing-driven, at a little over the core's mean density
+global_placement -timing_driven -routability_driven -density 0.68
+
+# Stitch six chains by place, one clock, at most 700 flops each
+set chain_inputs [lmap k {0 1 2 3 4 5} {format {scan_in[%d]} $k}]
+set chain_outputs [lmap k {0 1 2 3 4 5} {format {scan_out[%d]} $k}]
+stitch_scan_chains clk $chain_inputs $chain_outputs 700
+
+# Buffer the ports, then repair slew, load and the late paths
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# Legalize, and join the new cells to the supplies
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+check_supplies
+check_threshold_share 0.35
+
+# Report the placed design at the slow corner
+estimate_parasitics -placement
+check_constraints $build/check_setup.rpt
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/placed.odb
+write_def $build/placed.def
+write_verilog -remove_cells [get_lib_cells */TAPCELL*] $build/placed.v

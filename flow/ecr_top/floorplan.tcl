@@ -1,0 +1,175 @@
+# Top floorplan
+
+source [file dirname [info script]]/setup.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Measure the areas that set the outline: the tiles, the SRAMs and the top's
+# own cells after the scan swap
+set tile_area 0.0
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+        set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+    }
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master getName] eq "ecr_tile"} {
+        set tile_area [expr {$tile_area + $area}]
+    } elseif {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set own_area [expr {($cell_area + $macro_area) / 0.52}]
+set ideal_height [expr {sqrt(($tile_area + $own_area) / 5.0)}]
+puts [format "floorplan: tiles %.0f um2, SRAMs %.0f um2, top cells %.0f um2, own area at 52%% %.0f um2, 5:1 die %.1f x %.1f um" \
+    $tile_area $macro_area $cell_area $own_area [expr {5 * $ideal_height}] $ideal_height]
+
+# Set the die from the outline
+set site [[lindex [$db getLibs] 0] findSite asap7sc7p5t]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set core_width [expr {$top_sites * $site_width}]
+set core_height [expr {$top_rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set own [expr {$die_width * $die_height - $tile_area}]
+puts [format "floorplan: die %.3f x %.3f um, own area %.0f um2 at %.1f%%" $die_width $die_height $own [expr {100 * ($cell_area + $macro_area) / $own}]]
+
+# Route signals up to M7 and keep M8 and M9 for power
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Return instances of one master, ordered by the first index in their names
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            regexp {\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> index
+            lappend found [list $index [$inst getName] $inst]
+        }
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -index 1 $found]] {lindex $item 2}]
+}
+
+# Place the tiles in a row on the south edge, 0 to 3 west of the hub and
+# 4 to 7 east of it, so that each coverage port lies on the edge
+set tiles [instances_of ecr_tile]
+set tile_master [[lindex $tiles 0] getMaster]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+set hub_width [expr {$core_width - 8 * $tile_width - 8 * $channel}]
+set hub_x [expr {$core_margin + 4 * $tile_width + 4 * $channel}]
+set tile_x {}
+foreach tile $tiles k {0 1 2 3 4 5 6 7} {
+    set x [expr {$core_margin + $k * ($tile_width + $channel)}]
+    if {$k >= 4} {
+        set x [expr {$x + $hub_width + $channel}]
+    }
+    lappend tile_x $x
+    place_macro -macro_name [$tile getName] -location [list $x $core_margin] -orientation R0
+}
+puts [format "floorplan: tiles %.3f x %.3f um, hub %.3f um wide at x %.3f" $tile_width $tile_height $hub_width $hub_x]
+
+# Place the record store on the hub's south edge as four face-to-face pairs:
+# the low SRAM mirrored with its pins east, the high one upright with its
+# pins west, and the bank's logic column between them
+set ram_width [ord::dbu_to_microns [[[lindex [instances_of fakeram_256x128] 0] getMaster] getWidth]]
+set ram_height [ord::dbu_to_microns [[[lindex [instances_of fakeram_256x128] 0] getMaster] getHeight]]
+set pair_width [expr {2 * $ram_width + $store_column}]
+set store_width [expr {4 * $pair_width + 3 * 2 * $macro_halo}]
+set store_x [expr {$hub_x + ($hub_width - $store_width) / 2}]
+foreach ram [instances_of fakeram_256x128] {
+    regexp {g_bank\[([0-9]+)\]\.u_(low|high)} [string map {\\ {}} [$ram getName]] -> bank half
+    set pair_x [expr {$store_x + $bank * ($pair_width + 2 * $macro_halo)}]
+    if {$half eq "low"} {
+        place_macro -macro_name [$ram getName] -location [list $pair_x $core_margin] -orientation MY
+    } else {
+        place_macro -macro_name [$ram getName] -location [list [expr {$pair_x + $ram_width + $store_column}] $core_margin] -orientation R0
+    }
+}
+
+# Place the bin table regfiles on their sides above the store, pins down
+set regfiles [instances_of fakeregfile_128x64]
+set regfile_master [[lindex $regfiles 0] getMaster]
+set regfile_long [ord::dbu_to_microns [$regfile_master getHeight]]
+set regfile_short [ord::dbu_to_microns [$regfile_master getWidth]]
+set regfile_y [expr {$core_margin + $ram_height + 2 * $macro_halo}]
+set regfile_step [expr {$store_width / 4}]
+foreach regfile $regfiles k {0 1 2 3} {
+    set x [expr {$store_x + $k * $regfile_step + ($regfile_step - $regfile_long) / 2}]
+    place_macro -macro_name [$regfile getName] -location [list $x $regfile_y] -orientation R90
+}
+
+# Keep cells off each macro's halo, and soft-block the channels between the
+# tiles so that they stay free for the top's north-south wires
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "ecr_tile"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set halo [ord::microns_to_dbu $macro_halo]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+foreach x $tile_x k {0 1 2 3 4 5 6 7} {
+    if {$k == 3 || $k == 7} {
+        continue
+    }
+    set x0 [ord::microns_to_dbu [expr {$x + $tile_width}]]
+    set x1 [ord::microns_to_dbu [expr {$x + $tile_width + $channel}]]
+    set blockage [odb::dbBlockage_create $block $x0 [ord::microns_to_dbu $core_margin] $x1 [ord::microns_to_dbu [expr {$core_margin + $tile_height}]]]
+    $blockage setSoft
+}
+
+# Swap in scan flops and drive every test enable
+swap_scan_flops
+connect_test_enables scan_en
+
+# Put each tile's coverage port and scan chains on the south edge under it
+foreach x $tile_x k {0 1 2 3 4 5 6 7} {
+    set ports [get_ports [list "cov_valid\[$k\]" "cov_ready\[$k\]"]]
+    foreach {bus width} {cov_mask 64 cov_tag 16 cov_pos 20} {
+        for {set bit [expr {$k * $width}]} {$bit < ($k + 1) * $width} {incr bit} {
+            lappend ports [get_ports "$bus\[$bit\]"]
+        }
+    }
+    for {set chain [expr {6 * $k}]} {$chain < 6 * $k + 6} {incr chain} {
+        lappend ports [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
+    }
+    set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $x [expr {$x + $tile_width}]] \
+        -pin_names [lmap port $ports {get_full_name $port}]
+}
+
+# Put the replay port, the scan enable and the top's chains on the south edge under the hub
+set ports [get_ports {replay_* scan_en}]
+for {set chain 48} {$chain < 58} {incr chain} {
+    lappend ports [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
+}
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $hub_x [expr {$hub_x + $hub_width}]] \
+    -pin_names [lmap port $ports {get_full_name $port}]
+
+# Put the primitive input, clock and reset on the north edge over the hub
+set_io_pin_constraint -region [format "top:%.3f-%.3f" $hub_x [expr {$hub_x + $hub_width}]] \
+    -pin_names [lmap port [get_ports {prim_* core_clk core_rst_n}] {get_full_name $port}]
+
+# Put APB on the west edge beside the strip
+set strip_y [expr {$core_margin + $tile_height}]
+set_io_pin_constraint -region [format "left:%.3f-%.3f" $strip_y [expr {$die_height - $core_margin}]] \
+    -pin_names [lmap port [get_ports apb_*] {get_full_name $port}]
+place_pins -hor_layers M4 -ver_layers M5
+
+# Tap the wells within reach of every cell, the logic columns included
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source [file dirname [info script]]/power.tcl
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

@@ -1,0 +1,65 @@
+# Top placement
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+set build $::env(FLOW_BUILD)
+set tile_views [file dirname $build]/ecr_tile/views
+source $flow_dir/common/liberty.tcl
+read_liberty $tile_views/ecr_tile_SS.lib
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/checks.tcl
+read_db $build/floorplan.odb
+read_sdc constraints/ecr_top.func.sdc
+source $flow_dir/common/rc.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Spread the top's cells around the fixed tiles and SRAMs
+global_placement -timing_driven -routability_driven -density 0.65
+
+# Stitch the top's own chains by place: fifteen of core flops, one of APB flops
+set core_inputs [lmap chain {48 49 50 51 52 53 54 55 56 57 58 59 60 61 62} {format {scan_in[%d]} $chain}]
+set core_outputs [lmap chain {48 49 50 51 52 53 54 55 56 57 58 59 60 61 62} {format {scan_out[%d]} $chain}]
+stitch_scan_chains core_clk $core_inputs $core_outputs 700
+stitch_scan_chains apb_clk {scan_in[63]} {scan_out[63]} 700
+
+# Leave the ports that are wired straight to a tile pin unbuffered. Each
+# lies under its tile, and the tile's own port buffer drives it.
+set direct 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
+        continue
+    }
+    if {[[[[lindex [$net getITerms] 0] getInst] getMaster] getName] eq "ecr_tile"} {
+        set_dont_touch [get_nets [$net getName]]
+        incr direct
+    }
+}
+puts "place: $direct ports wired straight to tile pins"
+
+# Buffer the other ports, then repair slew, load and the late paths
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# Legalize, and join the new cells to the supplies
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+check_supplies
+check_threshold_share 0.35
+
+# Report the placed design at the slow corner
+estimate_parasitics -placement
+check_constraints $build/check_setup.rpt
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/placed.odb
+write_def $build/placed.def
+write_verilog -remove_cells [get_lib_cells */TAPCELL*] $build/placed.v

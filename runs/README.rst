@@ -1,0 +1,94 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is at the
+slow corner with the locked uncertainty and 5% derates. Until the clock tree
+is built, clocks are ideal, so hold figures say little. Overflow is the global
+placement's final overflow. Nothing has been routed, so no run has a DRC
+count. Area is the placed cell area, taps included, and the utilization of the
+tile's core or of the top's own area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 9 9 9 9 8 24
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - ``001-tile-first``
+     - tile placed
+     - +28.5
+     - 0
+     - +20.5
+     - 0.100
+     - not routed
+     - 2,056 um2, 61.4%
+   * - ``002-outline``
+     - tile placed
+     - +32.1
+     - 0
+     - +15.5
+     - 0.100
+     - not routed
+     - 2,048 um2, 61.4%
+   * - ``003-top-ports``, before
+     - top placed
+     - -50.2
+     - -475.6
+     - +20.1
+     - 0.099
+     - not routed
+     - 46,221 um2 with tiles and SRAMs
+   * - ``003-top-ports``, after
+     - top placed
+     - +13.1
+     - 0
+     - +16.0
+     - 0.099
+     - not routed
+     - 46,143 um2 with tiles and SRAMs
+   * - ``004-top-grid``
+     - top placed, drop estimated
+     - +14.6
+     - 0
+     - +16.0
+     - 0.099
+     - not routed
+     - 46,143 um2, 56.4% of its own area
+   * - ``005-top-rtl-paths``
+     - top placed, chains stitched
+     - -45.7
+     - -127.6
+     - +16.0
+     - 0.098
+     - not routed
+     - 46,189 um2, 56.5% of its own area
+   * - ``006-tile-clock``
+     - tile clock tree
+     - +20.2
+     - 0
+     - +9.5 at SS
+     - 0.100
+     - not routed
+     - 2,111 um2, 63%
+   * - ``007-top-current``
+     - top placed, chains stitched
+     - +16.3
+     - 0
+     - +16.0
+     - 0.099
+     - not routed
+     - 46,256 um2, 56.7% of its own area
+   * - ``007-top-current``, later RTL
+     - top placed, chains stitched
+     - -2.2
+     - -2.2
+     - +16.0
+     - 0.098
+     - not routed
+     - 46,509 um2, 57.5% of its own area

@@ -1,0 +1,59 @@
+# Sign-off of the coverage recorder top level
+include = "signoff/ecr_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/ecr_top/synth.v"
+def = "build/ecr_top/final.def"
+gds = "build/ecr_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ecr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ecr_top.shift.sdc"]
+
+# Record store and bin table, with the project's own simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# Hardened evaluator tile, from its own sign-off run
+[[macro]]
+name = "ecr_tile"
+lef = "build/ecr_tile/views/ecr_tile.lef"
+gds = "build/ecr_tile/final.gds"
+lib = { slow = "build/ecr_tile/views/ecr_tile_SS.lib", typical = "build/ecr_tile/views/ecr_tile_TT.lib", fast = "build/ecr_tile/views/ecr_tile_FF.lib" }
+
+# Reset inputs, each into its own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets from outside the block"
+
+# Scan is stitched in layout, so the RTL's scan outputs are tied low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+# Handshake toggles and status levels, each into a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_apb_registers.config_request", "u_config.u_apb_registers.snapshot_request", "u_config.u_config_core.config_acknowledge", "u_config.u_config_core.core_ready", "u_config.u_counters.snapshot_acknowledge", "u_lists.u_bin_table.table_ready"]
+reason = "toggle handshakes of the configuration and counter crossings, and the core's ready level"
+
+# Held configuration and counter snapshots, stable while their handshake is open
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_apb_registers.held_*", "u_config.u_counters.counter_snapshot"]
+reason = "held data, captured only after the synchronized toggle changes"

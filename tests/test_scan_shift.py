@@ -1,0 +1,87 @@
+# Scan shift simulation on a small stitched netlist
+
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+NETLIST = os.path.join(CASES, "scan_shift_small.v")
+CHAINS = os.path.join(CASES, "scan_shift_small.txt")
+
+
+def run_shift(tmp_path, netlist_text=None, chains_text=None):
+    """Run the shift script on the small case, optionally edited, and return its exit code and output."""
+    netlist = tmp_path / "netlist.v"
+    chains = tmp_path / "chains.txt"
+    netlist.write_text(netlist_text if netlist_text is not None else open(NETLIST).read())
+    chains.write_text(chains_text if chains_text is not None else open(CHAINS).read())
+    result = subprocess.run(
+        [sys.executable, os.path.join(ROOT, "scripts", "scan_shift.py"), "--netlist", str(netlist),
+         "--top", "scan_small", "--chains", str(chains), "--work", str(tmp_path / "work")],
+        capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    return result.returncode, result.stdout
+
+
+def test_good_chains_shift(tmp_path):
+    status, output = run_shift(tmp_path)
+    assert status == 0
+    assert output.strip().endswith("scan shift: PASS")
+
+
+def test_swapped_link_fails(tmp_path):
+    # Swap the scan inputs of the second and third flops of chain 0
+    text = open(NETLIST).read()
+    text = text.replace(".SI(a0_q), .QN(a1_q)", ".SI(SWAP), .QN(a1_q)")
+    text = text.replace(".SI(a1_q), .QN(a2_q)", ".SI(a0_q), .QN(a2_q)")
+    text = text.replace(".SI(SWAP)", ".SI(a1_q)")
+    status, output = run_shift(tmp_path, netlist_text=text)
+    assert status != 0
+    assert "scan_out[0] at cycle" in output
+
+
+def test_crossed_chains_fail(tmp_path):
+    # Feed chain 1 from the middle of chain 0
+    text = open(NETLIST).read().replace(".SI(b0_q), .QN(b1_q)", ".SI(a0_q), .QN(b1_q)")
+    status, output = run_shift(tmp_path, netlist_text=text)
+    assert status != 0
+
+
+def test_wrong_parity_fails(tmp_path):
+    chains = open(CHAINS).read().replace("scan_out[1] clk 4 0", "scan_out[1] clk 4 1")
+    status, output = run_shift(tmp_path, chains_text=chains)
+    assert status != 0
+    assert "scan_out[1] at cycle" in output
+
+
+def test_wrong_order_fails(tmp_path):
+    # List two flops of chain 1 in the wrong order; the outputs still pass
+    chains = open(CHAINS).read().replace("  u_b.count[1]$_DFF_P_\n  u_b.count[2]$_DFF_P_",
+                                         "  u_b.count[2]$_DFF_P_\n  u_b.count[1]$_DFF_P_")
+    status, output = run_shift(tmp_path, chains_text=chains)
+    assert status != 0
+    assert "flop 2 u_b.count[2]" in output
+
+
+def test_closed_clock_gate_fails(tmp_path):
+    # Tie the clock gate's test pin low, so that chain 0 shifts only when its enable is set
+    text = open(NETLIST).read().replace(".SE(scan_en), .GCLK", ".SE(1'b0), .GCLK")
+    status, output = run_shift(tmp_path, netlist_text=text)
+    assert status != 0
+
+
+def test_chain_over_limit_fails(tmp_path):
+    status, output = run_shift(tmp_path, chains_text=open(CHAINS).read())
+    assert status == 0
+    netlist = tmp_path / "netlist.v"
+    result = subprocess.run(
+        [sys.executable, os.path.join(ROOT, "scripts", "scan_shift.py"), "--netlist", str(netlist),
+         "--top", "scan_small", "--chains", CHAINS, "--limit", "3", "--work", str(tmp_path / "limit")],
+        capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "scan_in[1] holds 4 flops, over 3" in result.stdout
