@@ -21,7 +21,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all tile-place tile-clock top-place ci-flow floorplan-check floorplan-check-top test FORCE
+.PHONY: all tile-place tile-clock top-place ci-flow floorplan-check floorplan-check-top test model early ci FORCE
 
 all: tile-place
 
@@ -103,3 +103,20 @@ ci-flow: $(TILE)/placed.v floorplan-check
 
 test:
 	python3 -m pytest -q tests
+
+# Run the protocol models, outside CI
+model:
+	bash model/murphi/run_models.sh
+
+# Hold each level's constraints and taps to the limits before routing
+early: $(TILE)/placed.def $(TOP)/synth.v
+	signoff run signoff/ecr_tile.toml --early $(TILE)/placed.def --out $(BUILD)/ci/ecr_tile.early
+	signoff run signoff/ecr_top.toml --early $(TOP)/synth.v --out $(BUILD)/ci/ecr_top.early
+
+# Everything CI runs on a landing
+ci:
+	python3 -m pytest -q tests
+	signoff run signoff/ecr_top.toml --only lock,design,bench --out $(BUILD)/ci/ecr_top.function
+	signoff run signoff/ecr_tile.toml --only lock,design,bench --out $(BUILD)/ci/ecr_tile.function
+	$(MAKE) ci-flow
+	$(MAKE) early
