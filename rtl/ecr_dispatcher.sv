@@ -48,7 +48,7 @@ module ecr_dispatcher (
     // Command queue
     logic [2:0]  command_count;
     logic [15:0] command_bin [4];
-    logic [2:0]  command_id [4];
+    logic [4:0]  command_id [4];
     logic [2:0]  command_count_next;
     logic [2:0]  push_index;
     logic        transfer;
@@ -61,7 +61,7 @@ module ecr_dispatcher (
 
     // Take in stage M
     logic        inflight;
-    logic [2:0]  inflight_id;
+    logic [4:0]  inflight_id;
     logic [15:0] inflight_bin;
 
     // Taken bins
@@ -69,7 +69,7 @@ module ecr_dispatcher (
     logic [9:0]  taken_head [4];
     logic [9:0]  taken_tail [4];
     logic [9:0]  taken_records [4];
-    logic [2:0]  taken_id [4];
+    logic [4:0]  taken_id [4];
     logic [15:0] taken_bin [4];
     logic [2:0]  taken_push_index;
     logic        taken_pop;
@@ -79,14 +79,14 @@ module ecr_dispatcher (
     logic        current_more;
     logic [9:0]  current_left;
     logic [9:0]  current_tail;
-    logic [2:0]  current_id;
+    logic [4:0]  current_id;
     logic [15:0] current_bin;
     logic        queue_valid;
     logic        queue_empty_bin;
     logic        start;
     logic        skip;
     logic        last;
-    logic [2:0]  read_id;
+    logic [4:0]  read_id;
     logic [15:0] read_bin;
     logic [9:0]  read_tail;
 
@@ -98,39 +98,39 @@ module ecr_dispatcher (
     logic [2:0]  last_tile;
     logic [3:0]  sent_count [8];
     logic [2:0]  sent_head [8];
-    logic [2:0]  sent_id [8][8];
+    logic [4:0]  sent_id [8][8];
 
     // Completion tracker
-    logic [7:0]  track_valid;
-    logic [7:0]  track_done;
-    logic [7:0]  track_error;
-    logic [15:0] track_bin [8];
-    logic [2:0]  next_id;
-    logic [2:0]  done_pointer;
+    logic [5:0]  track_count;
+    logic [31:0] track_done;
+    logic [31:0] track_error;
+    logic [15:0] track_bin [32];
+    logic [4:0]  next_id;
+    logic [4:0]  done_pointer;
     logic        pointer_busy;
     logic        complete;
     logic        done_load;
-    logic [3:0]  outstanding;
-    logic [3:0]  outstanding_next;
+    logic [5:0]  outstanding;
+    logic [5:0]  outstanding_next;
 
     // Accept commands
     assign transfer = replay_valid && replay_ready;
     assign pop = take_request && advance;
     assign command_count_next = command_count + {2'd0, transfer} - {2'd0, pop};
-    assign outstanding_next = outstanding + {3'd0, transfer} - {3'd0, replay_done_valid && replay_done_ready};
+    assign outstanding_next = outstanding + {5'd0, transfer} - {5'd0, replay_done_valid && replay_done_ready};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             command_count <= 3'd0;
-            outstanding <= 4'd0;
-            next_id <= 3'd0;
+            outstanding <= 6'd0;
+            next_id <= 5'd0;
             replay_ready <= 1'b0;
             count_replay <= 1'b0;
         end else begin
             command_count <= command_count_next;
             outstanding <= outstanding_next;
-            next_id <= next_id + {2'd0, transfer};
-            replay_ready <= cfg_replay_enable && table_ready && command_count_next < 3'd4 && outstanding_next < 4'd8;
+            next_id <= next_id + {4'd0, transfer};
+            replay_ready <= cfg_replay_enable && table_ready && command_count_next < 3'd4 && outstanding_next < 6'd32;
             count_replay <= transfer;
         end
     end
@@ -332,21 +332,19 @@ module ecr_dispatcher (
         end
     end
 
-    assign complete = track_valid[done_pointer] && track_done[done_pointer] && !pointer_busy;
+    assign complete = track_count != 6'd0 && track_done[done_pointer] && !pointer_busy;
     assign done_load = !replay_done_valid || replay_done_ready;
 
-    // Track every command from transfer to completion
-    for (genvar id = 0; id < 8; id++) begin : g_track
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                track_valid[id] <= 1'b0;
-            end else if (transfer && next_id == id) begin
-                track_valid[id] <= 1'b1;
-            end else if (done_load && complete && done_pointer == id) begin
-                track_valid[id] <= 1'b0;
-            end
+    // Count the commands held in the tracker ring
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            track_count <= 6'd0;
+        end else begin
+            track_count <= track_count + {5'd0, transfer} - {5'd0, done_load && complete};
         end
+    end
 
+    for (genvar id = 0; id < 32; id++) begin : g_track
         always_ff @(posedge clk) begin
             if (transfer && next_id == id) begin
                 track_done[id] <= 1'b0;
@@ -364,10 +362,10 @@ module ecr_dispatcher (
     // Return completions in command order
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            done_pointer <= 3'd0;
+            done_pointer <= 5'd0;
             replay_done_valid <= 1'b0;
         end else if (done_load) begin
-            done_pointer <= done_pointer + {2'd0, complete};
+            done_pointer <= done_pointer + {4'd0, complete};
             replay_done_valid <= complete;
         end
     end
