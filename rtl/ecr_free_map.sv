@@ -3,6 +3,7 @@
 module ecr_free_map (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
     input  logic       advance,
     input  logic       free_record_valid,
     input  logic [9:0] free_record_slot,
@@ -100,12 +101,37 @@ module ecr_free_map (
 
     assign map_next = (map | set_bits) & ~clear_bits;
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            map <= '1;
-        end else begin
-            map <= map_next;
+    // Gate the map in groups of 16 slots
+    // Each bit is set and cleared on its own, so synthesis finds no shared enable to
+    // gate. A group's clock runs only in reset and when a free or a refill names one
+    // of its slots.
+    for (genvar group = 0; group < 64; group++) begin : g_group
+        logic        touched;
+        logic        group_clk;
+        logic [15:0] bits;
+
+        assign touched = !rst_n
+                       || (free_record_valid && free_record_slot[9:4] == 6'(group))
+                       || (free_tail_valid && free_tail_slot[9:4] == 6'(group))
+                       || (take_lowest && lowest[1][9:4] == 6'(group))
+                       || (take_highest && highest[1][9:4] == 6'(group));
+
+        ecr_clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (touched),
+            .test_enable (scan_en),
+            .gated_clk   (group_clk)
+        );
+
+        always_ff @(posedge group_clk) begin
+            if (!rst_n) begin
+                bits <= '1;
+            end else begin
+                bits <= map_next[16 * group +: 16];
+            end
         end
+
+        assign map[16 * group +: 16] = bits;
     end
 
     // Count free slots that no append has reserved

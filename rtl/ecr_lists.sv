@@ -3,6 +3,7 @@
 module ecr_lists (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic [7:0]   cfg_bins_x,
     input  logic [7:0]   cfg_bins_y,
     input  logic         cfg_phase_x,
@@ -105,6 +106,7 @@ module ecr_lists (
     ecr_free_map u_free_map (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .advance           (advance),
         .free_record_valid (free_record_valid),
         .free_record_slot  (free_record_slot),

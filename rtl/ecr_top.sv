@@ -147,6 +147,7 @@ module ecr_top (
     ecr_lists u_lists (
         .clk                  (core_clk),
         .rst_n                (rst_n),
+        .scan_en              (scan_en),
         .cfg_bins_x           (cfg_bins_x),
         .cfg_bins_y           (cfg_bins_y),
         .cfg_phase_x          (cfg_phase_x),
