@@ -21,7 +21,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all tile-place tile-clock top-place ci-flow floorplan-check floorplan-check-top test model early ci FORCE
+.PHONY: all tile tile-place tile-clock tile-grt tile-route tile-final tile-views scan-check-tile top-place ci-flow floorplan-check floorplan-check-top test model early ci FORCE
 
 all: tile-place
 
@@ -41,14 +41,14 @@ $(TILE)/floorplan.odb $(TILE)/floorplan.def &: $(TILE)/floorplan.inputs
 $(TILE)/placed.inputs: $(TILE)/floorplan.def $(COMMON) flow/ecr_tile/place.tcl constraints/ecr_tile.func.sdc FORCE
 	$(stamp)
 
-$(TILE)/placed.odb $(TILE)/placed.def $(TILE)/placed.v &: $(TILE)/placed.inputs
+$(TILE)/placed.odb $(TILE)/placed.def $(TILE)/placed.v $(TILE)/scan_chains.txt &: $(TILE)/placed.inputs
 	$(call layout_stage,flow/ecr_tile/place.tcl,$(TILE),place)
 
 $(TILE)/placed.png: $(TILE)/placed.def flow/common/picture.tcl
 	$(call layout_picture,$<,$@,0.05)
 
-# Abstract and timing views of the placed tile for the top, one session a corner
-$(TILE)/views.inputs: $(TILE)/placed.def $(COMMON) flow/ecr_tile/views.tcl constraints/ecr_tile.func.sdc FORCE
+# Abstract and timing views of the routed tile for the top, one session a corner
+$(TILE)/views.inputs: $(TILE)/final.def $(TILE)/final.spef $(COMMON) flow/ecr_tile/views.tcl constraints/ecr_tile.func.sdc FORCE
 	$(stamp)
 
 $(TILE)/views/ecr_tile.lef $(TILE)/views/ecr_tile_SS.lib $(TILE)/views/ecr_tile_TT.lib $(TILE)/views/ecr_tile_FF.lib &: $(TILE)/views.inputs
@@ -65,6 +65,47 @@ $(TILE)/clock.odb $(TILE)/clock.def &: $(TILE)/clock.inputs
 	$(call layout_stage,flow/ecr_tile/clock.tcl,$(TILE),clock)
 
 tile-clock: $(TILE)/clock.def
+
+$(TILE)/grt.inputs: $(TILE)/clock.def $(COMMON) flow/ecr_tile/grt.tcl constraints/ecr_tile.func.sdc FORCE
+	$(stamp)
+
+$(TILE)/grt.odb $(TILE)/grt.def &: $(TILE)/grt.inputs
+	$(call layout_stage,flow/ecr_tile/grt.tcl,$(TILE),grt)
+
+tile-grt: $(TILE)/grt.def
+
+$(TILE)/route.inputs: $(TILE)/grt.def $(COMMON) flow/ecr_tile/route.tcl constraints/ecr_tile.func.sdc FORCE
+	$(stamp)
+
+$(TILE)/route.odb $(TILE)/route.def &: $(TILE)/route.inputs
+	$(call layout_stage,flow/ecr_tile/route.tcl,$(TILE),route)
+
+tile-route: $(TILE)/route.def
+
+# Fill, final database, DEF, netlist and parasitics of the routed tile
+$(TILE)/final.inputs: $(TILE)/route.def $(COMMON) flow/ecr_tile/final.tcl constraints/ecr_tile.func.sdc FORCE
+	$(stamp)
+
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/final.inputs
+	$(call layout_stage,flow/ecr_tile/final.tcl,$(TILE),final)
+
+$(TILE)/final.gds: $(TILE)/final.def flow/common/stream.py
+	klayout -zz -rd def_file=$< -rd top=ecr_tile -rd gds_file=$@ -r flow/common/stream.py > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep '^stream:' $@.log
+
+$(TILE)/final.png: $(TILE)/final.def flow/common/picture.tcl
+	$(call layout_picture,$<,$@,0.05)
+
+tile-final: $(TILE)/final.def $(TILE)/final.gds $(TILE)/final.png
+
+tile-views: $(TILE)/views/ecr_tile.lef $(TILE)/views/ecr_tile_SS.lib $(TILE)/views/ecr_tile_TT.lib $(TILE)/views/ecr_tile_FF.lib
+
+# Tile through GDS and views
+tile: tile-final tile-views
+
+# Shift a pattern through every chain of the placed tile
+scan-check-tile: $(TILE)/placed.v $(TILE)/scan_chains.txt
+	python3 scripts/scan_shift.py --netlist $(TILE)/placed.v --top ecr_tile --chains $(TILE)/scan_chains.txt --work $(BUILD)/dft/tile
 
 # Top
 $(TOP)/synth.inputs: $(RTL) tools/synth.tcl constraints/ecr_top.func.sdc $(TILE)/views/ecr_tile_SS.lib FORCE

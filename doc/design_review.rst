@@ -34,7 +34,7 @@ placements.
        allocator offers two ready slots a cycle.
      - Pipeline model with the fix removed. ``+test=store_full`` at two,
        three and four free slots while replay drains.
-     - open
+     - closed
    * - R2
      - A hold lost the landed-write bypass. A take reads a bin at the edge
        where an append to it writes. The pipeline then holds for a store bank
@@ -46,7 +46,7 @@ placements.
      - Pipeline model with the W hold. ``+test=collisions`` with walk reads
        and appends on one store bank and same-bin appends and takes on
        consecutive cycles.
-     - open
+     - closed
    * - R3
      - A take of an empty bin freed slot 0, the cleared tail field. Slot 0 is
        usually a live head, so a later append overwrites another bin's record.
@@ -54,7 +54,7 @@ placements.
      - A take that finds a count of 0 sends nothing and frees nothing.
      - Both protocol models. ``+test=empty_replays`` with a never-written bin
        and one bin replayed twice back to back.
-     - open
+     - closed
    * - R4
      - The record store did not fit the hub. Four back-to-back pairs had
        eight pin edges for six columns, the end macros faced tiles that the
@@ -94,7 +94,7 @@ placements.
        triangles at full load, and take the next bin during the current walk.
      - ``+test=workload`` (512 pixel tests a cycle) and ``+test=small_bins``
        with 8-stamp records across many bins.
-     - open
+     - closed
    * - R8
      - A core reset alone after an even number of configuration transfers
        left both toggles at 0. The core saw no change and binned with the
@@ -105,7 +105,7 @@ placements.
      - ``+test=core_reset`` and ``+test=apb_reset`` after even and odd
        numbers of writes, in mid-traffic, with an access in the first cycle
        after the reset.
-     - open
+     - closed
    * - R9
      - The tile clock gates were closed during reset, so tile flops saw no
        edge, ``cov_valid`` stayed unknown and a busy tile sent stale coverage
@@ -114,7 +114,7 @@ placements.
      - Open each tile's clock gate while its reset is asserted.
      - Four-state simulation with no unknown control output after reset.
        ``+test=core_reset`` with every tile busy.
-     - open
+     - closed
    * - R10
      - The ready outputs stayed high for the synchronizer delay after
        ``core_rst_n`` fell, and the accepted transfers were lost. An APB write
@@ -124,7 +124,7 @@ placements.
        State the core's reset window and that a transfer in it is discarded.
      - ``+test=core_reset`` and ``+test=apb_reset`` with transfers offered
        across each reset's assertion and in the first cycle after it.
-     - open
+     - closed
    * - R11
      - With 8x4 stamps a bin has eight stamp rows, the box needs 10 bits and
        the record grows to 258 bits.
@@ -132,7 +132,7 @@ placements.
      - Keep the box in 8x8 units at both stamp sizes.
      - Reference model at both stamp sizes. ``+test=edges`` at the stamp size
        chosen after trial synthesis.
-     - open
+     - closed
    * - R12
      - The kit's RAM model ORs writes into the old word and drives unknowns
        with ``ce_in`` low, and its regfile model has one port and no mask. The
@@ -148,7 +148,7 @@ placements.
      - critical
      - A record store conflict holds every bank's pipeline for that cycle.
      - Pipeline model with holds per bank. ``+test=collisions``.
-     - open
+     - closed
    * - S2
      - A replay can overtake accepted primitives. A command that arrives while
        a primitive is still being visited finds its bin without the record,
@@ -157,7 +157,7 @@ placements.
      - Add ``replay_binned``, and replay a bin for the last time in a frame
        only after it is high.
      - Message model. ``+test=random`` with replays during binning.
-     - open
+     - closed
    * - S3
      - A full store hangs the slice. Appends wait for slots that only replay
        frees, and fragment distribution is never told to replay before
@@ -166,7 +166,7 @@ placements.
      - Add ``replay_store_full`` and the rule that you replay bins while it
        is high. Appends wait ahead of L, so takes keep running.
      - Message model (deadlock). ``+test=store_full``.
-     - open
+     - closed
    * - S4
      - Fragment distribution cannot tell when a bin's replay has finished,
        so it cannot reuse the bin or close a frame.
@@ -175,7 +175,7 @@ placements.
        command after its last stamp, in command order, empty and error
        commands included.
      - ``+test=random``, ``+test=empty_replays`` and ``+test=latency``.
-     - open
+     - closed
    * - S5
      - Bins of one record run at half the pixel rate. Each bin needs a take
        and two frees (its record and its tail), and one take every two cycles
@@ -185,4 +185,4 @@ placements.
        free map take two frees a cycle.
      - ``+test=small_bins`` with bins of one 8-stamp record, which prints the
        rate.
-     - open
+     - closed

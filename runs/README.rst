@@ -3,10 +3,13 @@ Runs
 
 Each run that decided something has a record in this folder. Slack is at the
 slow corner with the locked uncertainty and 5% derates. Until the clock tree
-is built, clocks are ideal, so hold figures say little. Overflow is the global
-placement's final overflow. Nothing has been routed, so no run has a DRC
-count. Area is the placed cell area, taps included, and the utilization of the
-tile's core or of the top's own area.
+is built, clocks are ideal, so hold figures say little. For a routed run,
+slack is sign-off's on extracted wires, setup at the slow corner and hold at
+the worst corner. Overflow is the global placement's final overflow, or for a
+routed run the global route's. DRC is the router's violations and the deck's
+markers outside the classes that stock blocks break. Area is the placed cell
+area, taps included, and the utilization of the tile's core or of the top's
+own area.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +95,27 @@ tile's core or of the top's own area.
      - 0.098
      - not routed
      - 46,509 um2, 57.5% of its own area
+   * - ``008-tile-route``, hold aim 8 ps
+     - tile routed, timing signed off
+     - +30.7
+     - 0
+     - +3.3 at FF
+     - 0
+     - 0
+     - 2,149 um2, 64.2%
+   * - ``008-tile-route``, hold aim 15 ps
+     - tile routed, timing signed off
+     - +30.9
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0
+     - 2,162 um2, 64.6%
+   * - ``009-tile-signoff``
+     - tile GDS, whole sign-off
+     - +30.9
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0
+     - 2,162 um2, 64.6%

@@ -2,8 +2,10 @@
 
 set flow_dir [file normalize [file dirname [info script]]/..]
 set build $::env(FLOW_BUILD)
+set timing_corners {SS FF}
 source $flow_dir/common/liberty.tcl
 source $flow_dir/common/checks.tcl
+source $flow_dir/common/reports.tcl
 read_db $build/placed.odb
 read_sdc constraints/ecr_tile.func.sdc
 source $flow_dir/common/rc.tcl
@@ -23,25 +25,22 @@ read_sdc constraints/ecr_tile.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold, at the slow corner
+# Repair setup at the slow corner, then hold at both, with a few ps in
+# hand for the routed wires
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 global_connect
 check_supplies
 check_threshold_share 0.35
 
-# Report the tree and the timing at the slow corner
+# Report the tree and the timing at both corners
 estimate_parasitics -placement
 check_constraints $build/check_setup_clock.rpt
 report_clock_skew
 report_clock_latency
-report_design_area
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
+report_stage $timing_corners
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 
 write_db $build/clock.odb

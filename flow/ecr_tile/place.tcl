@@ -3,7 +3,6 @@
 set flow_dir [file normalize [file dirname [info script]]/..]
 set build $::env(FLOW_BUILD)
 source $flow_dir/common/liberty.tcl
-source $flow_dir/common/scan.tcl
 source $flow_dir/common/checks.tcl
 read_db $build/floorplan.odb
 read_sdc constraints/ecr_tile.func.sdc
@@ -13,10 +12,8 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Spread the cells, timing-driven, at a little over the core's mean density
 global_placement -timing_driven -routability_driven -density 0.68
 
-# Stitch six chains by place, one clock, at most 700 flops each
-set chain_inputs [lmap k {0 1 2 3 4 5} {format {scan_in[%d]} $k}]
-set chain_outputs [lmap k {0 1 2 3 4 5} {format {scan_out[%d]} $k}]
-stitch_scan_chains clk $chain_inputs $chain_outputs 700
+# Stitch the six chains by place and record them for the shift test
+source $flow_dir/common/scan_chains.tcl
 
 # Buffer the ports, then repair slew, load and the late paths
 buffer_ports
