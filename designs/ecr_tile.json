@@ -56,7 +56,18 @@
     "seconds": 40,
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=edges",
+      "+test=store_full",
+      "+test=collisions",
+      "+test=empty_replays",
+      "+test=small_bins",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=idle",
+      "+test=binning"
     ]
   },
   "spec": "doc/spec.rst",

@@ -37,7 +37,7 @@ TARGETS = {
             ("south", r"^(replay_.*|cov_.*|scan_.*)$"),
             ("west", r"^apb_.*$"),
         ],
-        "chains": 10,
+        "chains": 16,
         "chain_limit": 700,
         "tiles": 8,
         "max_channel": 10.0,

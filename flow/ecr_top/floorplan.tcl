@@ -149,7 +149,7 @@ foreach x $tile_x k {0 1 2 3 4 5 6 7} {
 
 # Put the replay port, the scan enable and the top's chains on the south edge under the hub
 set ports [get_ports {replay_* scan_en}]
-for {set chain 48} {$chain < 58} {incr chain} {
+for {set chain 48} {$chain < 64} {incr chain} {
     lappend ports [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
 }
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $hub_x [expr {$hub_x + $hub_width}]] \
