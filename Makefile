@@ -157,7 +157,7 @@ early: $(TILE)/placed.def $(TOP)/synth.v
 # Everything CI runs on a landing
 ci:
 	python3 -m pytest -q tests
-	signoff run signoff/ecr_top.toml --only lock,design,bench --out $(BUILD)/ci/ecr_top.function
+	signoff run signoff/ecr_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/ecr_top.function
 	signoff run signoff/ecr_tile.toml --only lock,design,bench --out $(BUILD)/ci/ecr_tile.function
 	$(MAKE) ci-flow
 	$(MAKE) early
