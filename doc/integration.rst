@@ -92,7 +92,7 @@ rules.
    * - ``replay_done_*``
      - Each command completes once, in command order, after its last stamp
        has been taken on the coverage ports. Keep ``replay_done_ready`` high,
-       or replay stops once eight commands await completion.
+       or replay stops once 32 commands await completion.
    * - ``cov_ready[k]``
      - Each tile has its own port under it. Holding one tile's ready low
        stalls only that tile, and records go to the other enabled tiles.

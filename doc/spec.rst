@@ -143,8 +143,10 @@ A command completes on the completion port after every stamp of its records
 has been taken on the coverage ports. Each tile reports a retired record when
 its last stamp transfers, and tiles retire records in the order they were
 sent. Completions leave in command order, and empty and error commands take
-their turn in that order. At most eight commands are between their transfer
-and their completion.
+their turn in that order. At most 32 commands are between their transfer
+and their completion. A command of one eight-stamp record lives about 20
+cycles from its transfer to its completion, so 32 let such bins follow at one
+a cycle.
 
 Tiles
 ~~~~~
