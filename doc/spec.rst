@@ -317,14 +317,17 @@ Modes
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-The block has full scan in 58 chains (six a tile, nine for the top's
+The block has full scan in 64 chains (six a tile, fifteen for the top's
 ``core_clk`` flops and one for its ``apb_clk`` flops). Each chain holds at most
 700 flops of one clock, so no chain needs a lockup latch. In ``shift`` the
 clock gates' test pins are driven by ``scan_en``, so every gate is open.
 
 Every register with an enable sits behind a clock gate, so at least 95% of
 flops are gated. Only synchronizers, reset synchronizers and a few control
-flops are not. Each tile's clock passes a gate at the top beside the tile. Its
+flops are not. The free map's bits are set and cleared one by one, so they
+share no enable that synthesis could gate. They sit in 64 groups of 16 slots
+behind explicit gates, each open in reset and in a cycle in which a free or a
+refill names one of its slots. Each tile's clock passes a gate at the top beside the tile. Its
 enable is a flop next to the gate on the ungated branch, because an enable
 near the root sees the full insertion delay. The enable is 1 while the tile's
 reset is asserted, while a record is on its way to the tile and while the tile
@@ -407,6 +410,23 @@ The models rest on these decisions, which the RTL follows:
   because the banks share the allocator's two ready slots.
 * An append that cannot reserve waits ahead of L, so takes keep running and a
   full store drains.
+* M merges three sources, newest last: the register file's read data, the
+  entry that landed at the edge of M's own read (the register file returns
+  the old word there, so a register holds the last write for one cycle), and
+  the entry in W.
+* L reads the register file only at the edge at which it advances to M, never
+  while the pipeline holds.
+* The slot check uses registered counts alone. A freed slot reaches the map
+  at the edge of its free, and the allocator offers it from the next cycle.
+* An append in M never lacks its slots, because reservation guarantees them,
+  so M has no stall of its own.
+* A take result enters the taken queue as its take leaves M, one a cycle, and
+  a take enters L only when the queue has room for it and for the takes in L
+  and M.
+* A take wins L only in its own bank. An append to another bank enters L in
+  the same cycle.
+* The walk frees the tail at the edge of its last read, so a record and a tail
+  free in one cycle.
 
 Each counterexample that a model shows when a fix is taken out is also a
 testbench run, listed in *Design review*.
