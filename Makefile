@@ -47,15 +47,6 @@ $(TILE)/placed.odb $(TILE)/placed.def $(TILE)/placed.v $(TILE)/scan_chains.txt &
 $(TILE)/placed.png: $(TILE)/placed.def flow/common/picture.tcl
 	$(call layout_picture,$<,$@,0.05)
 
-# Abstract and timing views of the routed tile for the top, one session a corner
-$(TILE)/views.inputs: $(TILE)/final.def $(TILE)/final.spef $(COMMON) flow/ecr_tile/views.tcl constraints/ecr_tile.func.sdc FORCE
-	$(stamp)
-
-$(TILE)/views/ecr_tile.lef $(TILE)/views/ecr_tile_SS.lib $(TILE)/views/ecr_tile_TT.lib $(TILE)/views/ecr_tile_FF.lib &: $(TILE)/views.inputs
-	$(call layout_stage,flow/ecr_tile/views.tcl,$(TILE),views,FLOW_CORNER=SS)
-	$(call layout_stage,flow/ecr_tile/views.tcl,$(TILE),views_TT,FLOW_CORNER=TT)
-	$(call layout_stage,flow/ecr_tile/views.tcl,$(TILE),views_FF,FLOW_CORNER=FF)
-
 tile-place: $(TILE)/placed.def $(TILE)/placed.png
 
 $(TILE)/clock.inputs: $(TILE)/placed.def $(COMMON) flow/ecr_tile/clock.tcl constraints/ecr_tile.func.sdc FORCE
@@ -98,6 +89,15 @@ $(TILE)/final.png: $(TILE)/final.def flow/common/picture.tcl
 
 tile-final: $(TILE)/final.def $(TILE)/final.gds $(TILE)/final.png
 
+# Abstract and timing views of the routed tile for the top, one session a corner
+$(TILE)/views.inputs: $(TILE)/final.def $(TILE)/final.spef $(COMMON) flow/ecr_tile/views.tcl constraints/ecr_tile.func.sdc FORCE
+	$(stamp)
+
+$(TILE)/views/ecr_tile.lef $(TILE)/views/ecr_tile_SS.lib $(TILE)/views/ecr_tile_TT.lib $(TILE)/views/ecr_tile_FF.lib &: $(TILE)/views.inputs
+	$(call layout_stage,flow/ecr_tile/views.tcl,$(TILE),views,FLOW_CORNER=SS)
+	$(call layout_stage,flow/ecr_tile/views.tcl,$(TILE),views_TT,FLOW_CORNER=TT)
+	$(call layout_stage,flow/ecr_tile/views.tcl,$(TILE),views_FF,FLOW_CORNER=FF)
+
 tile-views: $(TILE)/views/ecr_tile.lef $(TILE)/views/ecr_tile_SS.lib $(TILE)/views/ecr_tile_TT.lib $(TILE)/views/ecr_tile_FF.lib
 
 # Tile through GDS and views
@@ -127,7 +127,7 @@ $(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/placed.inputs
 	$(call layout_stage,flow/ecr_top/place.tcl,$(TOP),place)
 
 $(TOP)/placed.png: $(TOP)/placed.def flow/common/picture.tcl
-	$(call layout_picture,$<,$@,0.4,$(TILE)/views/ecr_tile.lef)
+	$(call layout_picture,$<,$@,0.15,$(TILE)/views/ecr_tile.lef)
 
 top-place: $(TOP)/placed.def $(TOP)/placed.png
 
@@ -161,3 +161,7 @@ ci:
 	signoff run signoff/ecr_tile.toml --only lock,design,bench --out $(BUILD)/ci/ecr_tile.function
 	$(MAKE) ci-flow
 	$(MAKE) early
+
+# Shrink the top's placed picture for the README
+doc/images/ecr_top_placed.png: $(TOP)/placed.png
+	convert $< -resize 1400x $@

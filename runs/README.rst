@@ -112,10 +112,18 @@ own area.
      - 0
      - 2,162 um2, 64.6%
    * - ``009-tile-signoff``
-     - tile GDS, whole sign-off
+     - tile GDS, whole sign-off OPEN
      - +30.9
      - 0
      - +9.5 at FF
      - 0
      - 0
      - 2,162 um2, 64.6%
+   * - ``010-top-gated``
+     - top placed, chains stitched
+     - +5.7
+     - 0
+     - +20.0
+     - 0.099
+     - not routed
+     - 46,414 um2, 57.3% of its own area

@@ -1,0 +1,50 @@
+# GDS stream of a routed design
+
+import os
+import sys
+
+import klayout.db as db
+
+# Take the DEF, the top cell and the GDS to write from the command line
+def_path = os.path.abspath(def_file)
+top_name = top
+gds_path = os.path.abspath(gds_file)
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+# Read the DEF by the platform's layer map, with every LEF named by its full
+# path, since the technology's own LEF path counts from the DEF's folder
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+lef_dir = os.path.join(platform, "lef")
+options.lefdef_config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + [
+    os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+layout = db.Layout()
+layout.read(def_path, options)
+print(f"stream: read {def_path}")
+
+# Empty the cells that the LEF views made, keeping the vias, and fill them
+# from the kit's cell layouts, so that each cell stays an instance
+top_cell = layout.cell(top_name)
+if top_cell is None:
+    sys.exit(f"stream: no cell {top_name} in {def_path}")
+for cell in layout.each_cell():
+    if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA"):
+        cell.clear()
+for vt in ("R", "L", "SL"):
+    path = os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds")
+    layout.read(path)
+    print(f"stream: merged {path}")
+
+# Copy the top's tree alone, which leaves out the kit's unused cells
+result = db.Layout()
+result.dbu = layout.dbu
+result.create_cell(top_name).copy_tree(top_cell)
+empty = sorted(cell.name for cell in result.each_cell() if cell.is_empty())
+if empty:
+    sys.exit(f"stream: {len(empty)} cells have no layout, such as {empty[0]}")
+
+# Write the stream, and count what it holds
+result.write(gds_path)
+instances = sum(1 for _ in result.top_cell().each_inst())
+print(f"stream: wrote {gds_path}, {result.cells()} cells, {instances} instances in {top_name}")
