@@ -47,7 +47,7 @@ with a copy of the design file whose bench also ran the top's ``random``
 (seed 1), ``edges``, ``core_reset``, ``small_bins`` and ``latency`` runs
 (``--only bench,coverage,mutants``) passed the bench in 94 s and caught 29 of
 30 mutants (96.7%) and 18 of 20 in control logic (90%), with line and branch
-coverage at 100%. The tile's design file was left as it is.
+coverage at 100%. The tile's design file was left as it is here.
 
 Both bench items stand in ``signoff/pending`` with their figures. The whole
 sign-off was then run again on the same layout, with the ``[[allow]]`` entry
@@ -103,3 +103,26 @@ and the pending rows. Structure passed, the record check held the figures to
 The first run wrote its figures to ``runs/signoff.csv`` (``--record``). The DRC
 deck ran on 36 of the die's 40 windows. LVS on ASAP7 traces metal to the
 cells' pins and extracts no device.
+
+Third run
+---------
+
+The bench then judged no port before the first core reset had acted, and the
+tile's bench took all twelve runs of the top's bench. The whole sign-off was
+run a third time on the same layout, without pending rows. Gatesim passed on
+both netlists (24 runs), mutants caught 30 of 30 and 18 of 20 (100% and 90%),
+and coverage reached 100% of lines and branches. Only the record check
+failed, on two figures that the new runs print for the first time.
+
+::
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  record       14 of 15 items passed
+           fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_replay_latency_cycles, bench_small_bin_pixel_tests_per_cycle
+   SIGNOFF FAIL ecr_tile (not signed off): 26 passed; failed: record
+
+Those two figures (10 cycles and 512 pixel tests a cycle) were then written
+to ``runs/signoff.csv`` by ``--only bench --record``. The whole sign-off has
+not been run again since, so a PASS is expected but not shown. Power at the
+workload was 3.60 mW and the drop 0.18%.

@@ -112,7 +112,7 @@ own area.
      - 0
      - 2,162 um2, 64.6%
    * - ``009-tile-signoff``
-     - tile GDS, whole sign-off OPEN
+     - tile GDS, whole sign-off, record aside
      - +30.9
      - 0
      - +9.5 at FF

@@ -1,5 +1,7 @@
 name,figure,value
 ecr_tile,bench_pixel_tests_per_cycle,512
+ecr_tile,bench_replay_latency_cycles,10
+ecr_tile,bench_small_bin_pixel_tests_per_cycle,512
 ecr_tile,cell_area_um2,2137.28
 ecr_tile,core_area_um2,3346.01
 ecr_tile,die_area_um2,3485.86
