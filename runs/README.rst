@@ -127,3 +127,11 @@ own area.
      - 0.099
      - not routed
      - 46,414 um2, 57.3% of its own area
+   * - ``011-tile-signoff-pass``
+     - tile GDS, whole sign-off passed
+     - +30.9
+     - 0
+     - +9.5 at FF
+     - 0
+     - 0
+     - 2,137 um2, 64.6%
