@@ -8,6 +8,8 @@ import re
 import subprocess
 import sys
 
+import gated_flops
+
 MARKER = [1, 1, 1, 0, 0, 1, 0, 1, 1, 0, 0, 0]
 FLUSH = 40
 KIT_KINDS = ["SEQ", "AO", "OA", "SIMPLE", "INVBUF"]
@@ -54,32 +56,122 @@ def module_ports(netlist, top):
     return ports, text
 
 
-def block_chains(top_text, block, chains):
-    """Map a hardened block's chains onto the top's scan ports, from the
-    instances' scan port connections in the top netlist."""
+def port_behind(level, net):
+    """Follow a net back through buffers and inverters to an input port of
+    the level. Return the port and the count of inversions, or None."""
+    inversions = 0
+    for _ in range(64):
+        driver = level.drivers.get(net)
+        if driver is None:
+            return None
+        if driver[0] == "port":
+            return driver[1], inversions
+        if driver[0] == "assign":
+            net = driver[1]
+            continue
+        _, name, _ = driver
+        role = level.library.role(level.cells[name])
+        if role["kind"] != "buffer":
+            return None
+        inversions += role["inverting"]
+        net = level.pins.get((name, role["input"]))
+    return None
+
+
+def port_ahead(level, net, outputs, loads):
+    """Follow a net forward through buffers and inverters to one output port
+    of the level. Return the port and the count of inversions, or None."""
+    inversions = 0
+    for _ in range(64):
+        if net in outputs:
+            return net, inversions
+        ahead = loads.get(net, [])
+        if len(ahead) != 1:
+            return None
+        net, inverting = ahead[0]
+        inversions += inverting
+    return None
+
+
+def clock_port(level, net):
+    """Follow a clock net back through buffers, inverters and clock gates to
+    the input port that clocks it, or return None."""
+    for _ in range(256):
+        driver = level.drivers.get(net)
+        if driver is None:
+            return None
+        if driver[0] == "port":
+            return driver[1]
+        if driver[0] == "assign":
+            net = driver[1]
+            continue
+        _, name, pin = driver
+        role = level.library.role(level.cells[name])
+        if role["kind"] == "clock_gate" and pin == role["out"]:
+            net = level.pins.get((name, role["clock"]))
+        elif role["kind"] == "buffer":
+            net = level.pins.get((name, role["input"]))
+        else:
+            return None
+    return None
+
+
+def block_chains(netlists, top, block, chains):
+    """Map a hardened block's chains onto the top's scan ports. Each
+    instance's scan and clock pins are traced through the top's buffers,
+    inverters and clock gates to top ports."""
+    try:
+        library = gated_flops.Library()
+        modules = gated_flops.read_netlists(netlists)
+        if top not in modules or block not in modules:
+            raise gated_flops.NetlistError(f"no module {top} or {block} in {' '.join(netlists)}")
+        level = gated_flops.Level(modules[top], modules, library)
+    except gated_flops.NetlistError as error:
+        sys.exit(f"scan shift: {error}")
+    top_module = modules[top]
+    outputs = {bit for port in top_module.ports if top_module.directions[port] == "output"
+               for bit in top_module.port_bits(port)}
+
+    # Index the buffers, inverters and assigns that carry each net onward
+    output_of = {driver[1]: net for net, driver in level.drivers.items() if driver[0] == "pin"}
+    loads = {}
+    for (name, pin), net in level.pins.items():
+        role = library.role(level.cells[name])
+        if role["kind"] == "buffer" and pin == role["input"] and name in output_of:
+            loads.setdefault(net, []).append((output_of[name], int(role["inverting"])))
+    for target, source in top_module.assigns:
+        for target_bit, source_bit in zip(top_module.bits(target), top_module.bits(source)):
+            loads.setdefault(source_bit, []).append((target_bit, 0))
+
+    # Trace each instance's chain ends and clock to top ports
     mapped = []
-    for match in re.finditer(r"^\s*" + re.escape(block) + r"\s+(\\\S+|\S+)\s*\((.*?)\);", top_text, re.S | re.M):
-        instance = match.group(1).lstrip("\\")
-        body = match.group(2)
-        ends = {}
-        for pin in ("scan_in", "scan_out"):
-            pin_match = re.search(r"\." + pin + r"\s*\(\s*\{([^}]*)\}\s*\)", body)
-            if not pin_match:
-                sys.exit(f"scan shift: {instance}.{pin} is not wired as a bus of top ports")
-            bits = [bit.strip() for bit in pin_match.group(1).split(",")]
-            ends[pin] = list(reversed(bits))
+    instances = [name for cell, name, _ in top_module.instances if cell == block]
+    if not instances:
+        sys.exit(f"scan shift: {top} holds no instance of {block}")
+    for instance in instances:
         for chain in chains:
-            bit = int(re.search(r"\[(\d+)\]", chain["in"]).group(1))
-            in_port = ends["scan_in"][bit]
-            out_port = ends["scan_out"][bit]
-            if not re.fullmatch(r"scan_in\[\d+\]", in_port) or not re.fullmatch(r"scan_out\[\d+\]", out_port):
-                sys.exit(f"scan shift: {instance} chain {bit} is wired to {in_port} and {out_port}, not to scan ports")
+            if not re.fullmatch(r"scan_in\[\d+\]", chain["in"]) or not re.fullmatch(r"scan_out\[\d+\]", chain["out"]):
+                sys.exit(f"scan shift: {block} chain {chain['in']} does not run between scan ports")
+            in_net = level.pins.get((instance, chain["in"]))
+            out_net = level.pins.get((instance, chain["out"]))
+            clock_net = level.pins.get((instance, chain["clock"]))
+            source = port_behind(level, in_net) if in_net else None
+            sink = port_ahead(level, out_net, outputs, loads) if out_net else None
+            clock = clock_port(level, clock_net) if clock_net else None
+            if not source or not re.fullmatch(r"scan_in\[\d+\]", source[0]):
+                sys.exit(f"scan shift: {instance}.{chain['in']} is not driven from a scan input port through buffers")
+            if not sink or not re.fullmatch(r"scan_out\[\d+\]", sink[0]):
+                sys.exit(f"scan shift: {instance}.{chain['out']} does not reach one scan output port through buffers")
+            if not clock:
+                sys.exit(f"scan shift: {instance}.{chain['clock']} is not clocked from a port of {top}")
             mapped.append(dict(chain, **{
-                "in": in_port,
-                "out": out_port,
+                "in": source[0],
+                "out": sink[0],
+                "parity": (chain["parity"] + source[1] + sink[1]) % 2,
+                "in_inversion": source[1] % 2,
                 "flops": [[instance] + flop for flop in chain["flops"]],
                 "clock": f"{instance}.{chain['clock']}",
-                "block": True,
+                "port_clock": clock,
             }))
     return mapped
 
@@ -164,8 +256,8 @@ def write_bench(path, top, ports, chains, cycles, check_flops):
     """Write the shift bench. Both clocks run at 10 ns in phase. Scan inputs
     change at the falling edge, and scan outputs are sampled just before the
     next falling edge."""
-    # A block's chains run on the clock that the top gives the block
-    clocks = sorted({chain["clock"] for chain in chains if not chain.get("block")})
+    # A block's chains run on the top port that clocks the block
+    clocks = sorted({chain.get("port_clock", chain["clock"]) for chain in chains})
     port_names = {name for _, _, name in ports}
     for clock in clocks:
         if clock not in port_names:
@@ -223,14 +315,16 @@ def write_bench(path, top, ports, chains, cycles, check_flops):
         if check_flops:
             for position, flop in enumerate(chain["flops"], start=1):
                 name = ".".join(flop)
-                held = f"pattern_{index}[cycle - {position}] ^ 1'b{position % 2}"
+                # An inverter between the top's scan input and a block flips every flop of the chain
+                held = f"pattern_{index}[cycle - {position}] ^ 1'b{(position + chain.get('in_inversion', 0)) % 2}"
                 lines.append(f"    if (cycle >= {position} && cycle <= {cycles} && dut.{reference(flop)}.QN !== ({held})) begin")
                 lines.append("      errors = errors + 1;")
                 lines.append(f"      if (errors < 20) $display(\"scan shift: {chain['in']} flop {position} {name} at cycle %0d holds %b\", cycle, dut.{reference(flop)}.QN);")
                 lines.append("    end")
     lines.append(f"    if (cycle == {cycles}) begin")
     for chain in chains:
-        lines.append(f"      $display(\"scan shift: chain {chain['in']} to {chain['out']} on {chain['clock']}, "
+        clock = chain["clock"] + (f" from {chain['port_clock']}" if "port_clock" in chain else "")
+        lines.append(f"      $display(\"scan shift: chain {chain['in']} to {chain['out']} on {clock}, "
                      f"{chain['length']} flops, parity {chain['parity']}\");")
     lines.append("      if (errors == 0) $display(\"scan shift: PASS\");")
     lines.append("      else $error(\"scan shift: FAIL with %0d errors\", errors);")
@@ -266,14 +360,17 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     # Read the chains of the level and of its hardened blocks
-    ports, top_text = module_ports(args.netlist, args.top)
+    ports, _ = module_ports(args.netlist, args.top)
     chains = read_chains(args.chains)
     netlists = [args.netlist]
+    blocks = []
     for block in args.block:
         module, rest = block.split("=", 1)
         netlist, chain_file = rest.split(":", 1)
         netlists.append(netlist)
-        chains += block_chains(top_text, module, read_chains(chain_file))
+        blocks.append((module, read_chains(chain_file)))
+    for module, block_chain_list in blocks:
+        chains += block_chains(netlists, args.top, module, block_chain_list)
     print(f"scan shift: {len(chains)} chains, {sum(chain['length'] for chain in chains)} flops")
 
     # Hold each port to one chain and each chain to its limit

@@ -85,3 +85,58 @@ def test_chain_over_limit_fails(tmp_path):
         capture_output=True, text=True)
     assert result.returncode != 0
     assert "scan_in[1] holds 4 flops, over 3" in result.stdout
+
+
+TOP_NETLIST = os.path.join(CASES, "scan_shift_top_small.v")
+TOP_CHAINS = os.path.join(CASES, "scan_shift_top_small.txt")
+
+
+def run_top_shift(tmp_path, netlist=TOP_NETLIST, netlist_text=None, block_chains=CHAINS):
+    """Run the shift script on the small top with two small blocks, and return its exit code and output."""
+    if netlist_text is not None:
+        netlist = tmp_path / "top.v"
+        netlist.write_text(netlist_text)
+    result = subprocess.run(
+        [sys.executable, os.path.join(ROOT, "scripts", "scan_shift.py"), "--netlist", str(netlist),
+         "--top", "scan_top_small", "--chains", TOP_CHAINS, "--block", f"scan_small={NETLIST}:{block_chains}",
+         "--work", str(tmp_path / "work")],
+        capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_top_shifts_through_blocks(tmp_path):
+    status, output = run_top_shift(tmp_path)
+    assert status == 0
+    assert "scan shift: 5 chains, 17 flops" in output
+    assert output.strip().endswith("scan shift: PASS")
+    log = (tmp_path / "work" / "scan_shift.log").read_text()
+    # The second block's chain 1 enters and leaves through an inverter
+    assert "chain scan_in[3] to scan_out[3] on u_block[1].clk from clk, 4 flops, parity 0" in log
+    assert "chain scan_in[2] to scan_out[2] on u_block[1].clk from clk, 3 flops, parity 1" in log
+
+
+def test_top_closed_block_gate_fails(tmp_path):
+    status, output = run_top_shift(tmp_path, netlist=os.path.join(CASES, "scan_shift_top_closed_gate.v"))
+    assert status != 0
+    assert "flop 1 u_block[0].u_a.state[0]$_DFF_P_ at cycle 1 holds x" in output
+
+
+def test_top_block_output_through_logic_fails(tmp_path):
+    # Pass the second block's chain 1 output through a gate that is no buffer
+    text = open(TOP_NETLIST).read().replace(
+        "INVx1_ASAP7_75t_R u_out_inverter (.A(out_inverted), .Y(scan_out[3]));",
+        "NAND2xp5_ASAP7_75t_R u_out_inverter (.A(out_inverted), .B(d), .Y(scan_out[3]));")
+    status, output = run_top_shift(tmp_path, netlist_text=text)
+    assert status != 0
+    assert "u_block[1].scan_out[1] does not reach one scan output port through buffers" in output
+
+
+def test_top_wrong_block_order_fails(tmp_path):
+    # List two flops of the block's chain 1 in the wrong order
+    chains = tmp_path / "block_chains.txt"
+    chains.write_text(open(CHAINS).read().replace("  u_b.count[1]$_DFF_P_\n  u_b.count[2]$_DFF_P_",
+                                                  "  u_b.count[2]$_DFF_P_\n  u_b.count[1]$_DFF_P_"))
+    status, output = run_top_shift(tmp_path, block_chains=chains)
+    assert status != 0
+    assert "flop 2 u_block[0].u_b.count[2]" in output
