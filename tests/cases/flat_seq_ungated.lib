@@ -1,0 +1,27 @@
+/* Clock gate whose open gate clock arc has no condition */
+library (flat_seq_ungated) {
+  cell (ICGx1_ASAP7_75t_R) {
+    pin (GCLK) {
+      direction : output;
+      timing () {
+        related_pin : "CLK";
+        timing_type : combinational_fall;
+      }
+      timing () {
+        related_pin : "CLK";
+        timing_type : combinational_fall;
+        when : "(!ENA * !SE)";
+      }
+      internal_power () {
+        related_pin : "CLK";
+      }
+    }
+    pin (CLK) {
+      direction : input;
+      timing () {
+        related_pin : "CLK";
+        timing_type : min_pulse_width;
+      }
+    }
+  }
+}
