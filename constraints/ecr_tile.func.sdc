@@ -38,14 +38,15 @@ set_output_delay {*}$outside -min 0 [get_ports {rec_credit rec_retired busy}]
 set_input_delay {*}$outside -max 150 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# Coverage port, wired straight to the top's south-edge pins under the tile
+# Coverage port and scan chain ends, wired straight to the top's south-edge
+# pins. The top leaves these nets unbuffered, so the tile keeps 40 ps of
+# hold in hand at each of them: at the fast corner the top clocked a far
+# tile up to 35 ps apart from its own registers' mean arrival.
 set_input_delay {*}$outside -max 410 [get_ports cov_ready]
-set_input_delay {*}$outside -min 0 [get_ports cov_ready]
+set_input_delay {*}$outside -min -40 [get_ports cov_ready]
 set_output_delay {*}$outside -max 410 [get_ports {cov_valid cov_mask[*] cov_tag[*] cov_pos[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {cov_valid cov_mask[*] cov_tag[*] cov_pos[*]}]
-
-# Scan chain ends, wired straight to the top's south-edge pins
+set_output_delay {*}$outside -min -40 [get_ports {cov_valid cov_mask[*] cov_tag[*] cov_pos[*]}]
 set_input_delay {*}$outside -max 360 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -40 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 410 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -40 [get_ports {scan_out[*]}]
