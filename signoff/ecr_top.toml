@@ -1,5 +1,5 @@
 # Sign-off of the coverage recorder top level
-include = "signoff/ecr_top.limits.toml"
+include = ["signoff/ecr_top.limits.toml", "signoff/ecr_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
