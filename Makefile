@@ -21,7 +21,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all tile tile-place tile-clock tile-grt tile-route tile-final tile-views scan-check-tile top-place ci-flow floorplan-check floorplan-check-top test model early ci FORCE
+.PHONY: all tile tile-place tile-clock tile-grt tile-route tile-final tile-views scan-check-tile scan-check-top gated-flops threshold-share top-place top-clock top-grt top-route top-final top ci-flow floorplan-check floorplan-check-top test model early ci FORCE
 
 all: tile-place
 
@@ -123,13 +123,81 @@ $(TOP)/floorplan.odb $(TOP)/floorplan.def &: $(TOP)/floorplan.inputs
 $(TOP)/placed.inputs: $(TOP)/floorplan.def $(COMMON) flow/ecr_top/place.tcl constraints/ecr_top.func.sdc FORCE
 	$(stamp)
 
-$(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/placed.inputs
+$(TOP)/placed.odb $(TOP)/placed.def $(TOP)/placed.v $(TOP)/scan_chains.txt &: $(TOP)/placed.inputs
 	$(call layout_stage,flow/ecr_top/place.tcl,$(TOP),place)
 
 $(TOP)/placed.png: $(TOP)/placed.def flow/common/picture.tcl
 	$(call layout_picture,$<,$@,0.15,$(TILE)/views/ecr_tile.lef)
 
 top-place: $(TOP)/placed.def $(TOP)/placed.png
+
+# Top clock tree, with the SRAM clock pins moved onto the register tree
+TOP_STAGE := $(COMMON) flow/ecr_top/libraries.tcl constraints/ecr_top.func.sdc $(TILE)/views/ecr_tile_SS.lib $(TILE)/views/ecr_tile_FF.lib
+
+$(TOP)/clock.inputs: $(TOP)/placed.def $(TOP_STAGE) flow/ecr_top/clock.tcl flow/ecr_top/macro_clocks.tcl FORCE
+	$(stamp)
+
+$(TOP)/clock.odb $(TOP)/clock.def &: $(TOP)/clock.inputs
+	$(call layout_stage,flow/ecr_top/clock.tcl,$(TOP),clock)
+
+top-clock: $(TOP)/clock.def
+
+$(TOP)/grt.inputs: $(TOP)/clock.def $(TOP_STAGE) flow/ecr_top/grt.tcl flow/ecr_top/macro_clocks.tcl FORCE
+	$(stamp)
+
+$(TOP)/grt.odb $(TOP)/grt.def &: $(TOP)/grt.inputs
+	$(call layout_stage,flow/ecr_top/grt.tcl,$(TOP),grt)
+
+top-grt: $(TOP)/grt.def
+
+$(TOP)/route.inputs: $(TOP)/grt.def $(TOP_STAGE) flow/ecr_top/route.tcl FORCE
+	$(stamp)
+
+$(TOP)/route.odb $(TOP)/route.def &: $(TOP)/route.inputs
+	$(call layout_stage,flow/ecr_top/route.tcl,$(TOP),route)
+
+top-route: $(TOP)/route.def
+
+# Fill, final database, DEF, netlist and parasitics of the routed top
+$(TOP)/final.inputs: $(TOP)/route.def $(TOP_STAGE) flow/ecr_top/final.tcl FORCE
+	$(stamp)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.inputs
+	$(call layout_stage,flow/ecr_top/final.tcl,$(TOP),final)
+
+# Stream the top with the tiles' own layout merged and the SRAMs as black boxes
+TOP_BLOCK_LEFS = $(TILE)/views/ecr_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/common/stream.py
+	klayout -zz -rd def_file=$< -rd top=ecr_top -rd gds_file=$@ -rd 'block_lefs=$(TOP_BLOCK_LEFS)' \
+		-rd block_gds=$(TILE)/final.gds -rd 'black_boxes=fakeram_256x128 fakeregfile_128x64' \
+		-r flow/common/stream.py > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep '^stream:' $@.log
+
+$(TOP)/final.png: $(TOP)/final.def flow/common/picture.tcl
+	$(call layout_picture,$<,$@,0.15,$(TILE)/views/ecr_tile.lef)
+
+top-final: $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.png
+
+# Top through GDS
+top: top-final
+
+# Write the bump feed points of the top grid for sign-off
+signoff/ecr_top.bumps.toml: $(TOP)/floorplan.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $< --out $@
+
+# Share of flops behind clock gates, and of SLVT cells, over both levels
+gated-flops: $(TOP)/final.v $(TILE)/final.v
+	python3 scripts/gated_flops.py --top ecr_top $(TOP)/final.v $(TILE)/final.v
+
+threshold-share: $(TOP)/final.v $(TILE)/final.v
+	python3 scripts/threshold_share.py --top ecr_top $(TOP)/final.v $(TILE)/final.v
+
+# Shift a pattern through every chain of the routed top, the tiles' included
+scan-check-top: $(TOP)/final.v $(TOP)/scan_chains.txt $(TILE)/final.v $(TILE)/scan_chains.txt
+	python3 scripts/scan_shift.py --netlist $(TOP)/final.v --top ecr_top --chains $(TOP)/scan_chains.txt \
+		--block ecr_tile=$(TILE)/final.v:$(TILE)/scan_chains.txt \
+		--extra sim/fakeram_256x128.sv --extra sim/fakeregfile_128x64.sv --work $(BUILD)/dft/top
 
 # Hold the placed levels to the floorplan and scan targets
 floorplan-check: $(TILE)/placed.def
@@ -157,7 +225,7 @@ early: $(TILE)/placed.def $(TOP)/synth.v
 # Everything CI runs on a landing
 ci:
 	python3 -m pytest -q tests
-	signoff run signoff/ecr_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/ecr_top.function
+	signoff run signoff/ecr_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/ecr_top.function
 	signoff run signoff/ecr_tile.toml --only lock,design,bench --out $(BUILD)/ci/ecr_tile.function
 	$(MAKE) ci-flow
 	$(MAKE) early

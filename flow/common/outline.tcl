@@ -4,9 +4,11 @@
 set tile_rows 341
 set tile_utilization 0.58
 
-# Top die of 552.15 x 110.43 um (5:1), core inset by two rows
-set top_rows 405
-set top_sites 10205
+# Top die of 599.99 x 119.88 um (5:1), core inset by two rows. At 552 x 110
+# the writer spread along the strip and the global route overflowed there
+# (runs/012-top-route.rst), so the hub and the strip were widened.
+set top_rows 440
+set top_sites 11091
 set core_margin 0.54
 
 # Channels between neighbouring tiles and between the tiles and the hub

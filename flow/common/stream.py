@@ -5,10 +5,14 @@ import sys
 
 import klayout.db as db
 
-# Take the DEF, the top cell and the GDS to write from the command line
+# Take the DEF, the top cell and the GDS to write from the command line,
+# with the views of hardened blocks and macros where a level holds them
 def_path = os.path.abspath(def_file)
 top_name = top
 gds_path = os.path.abspath(gds_file)
+block_lefs = globals().get("block_lefs", "").split()
+block_gds = globals().get("block_gds", "").split()
+black_boxes = globals().get("black_boxes", "").split()
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # Read the DEF by the platform's layer map, with every LEF named by its full
@@ -18,7 +22,8 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 lef_dir = os.path.join(platform, "lef")
 options.lefdef_config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + [
-    os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+    os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")] + [
+    os.path.abspath(path) for path in block_lefs]
 layout = db.Layout()
 layout.read(def_path, options)
 print(f"stream: read {def_path}")
@@ -36,11 +41,27 @@ for vt in ("R", "L", "SL"):
     layout.read(path)
     print(f"stream: merged {path}")
 
+# Merge each hardened block's own stream. Its copies of the kit's cells are
+# the kit's own, so they replace the cells already read. A via of the same
+# name must have the same shape, or the merge would change the level's vias.
+for path in block_gds:
+    block = db.Layout()
+    block.read(os.path.abspath(path))
+    for cell in block.each_cell():
+        existing = layout.cell(cell.name)
+        if existing is not None and cell.name.startswith("VIA") and existing.bbox() != cell.bbox():
+            sys.exit(f"stream: via {cell.name} of {path} differs from the level's own")
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    layout.read(os.path.abspath(path), merge)
+    print(f"stream: merged {path}")
+
 # Copy the top's tree alone, which leaves out the kit's unused cells
 result = db.Layout()
 result.dbu = layout.dbu
 result.create_cell(top_name).copy_tree(top_cell)
-empty = sorted(cell.name for cell in result.each_cell() if cell.is_empty())
+empty = sorted(cell.name for cell in result.each_cell()
+               if cell.is_empty() and cell.name not in black_boxes)
 if empty:
     sys.exit(f"stream: {len(empty)} cells have no layout, such as {empty[0]}")
 

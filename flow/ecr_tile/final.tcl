@@ -24,27 +24,7 @@ global_connect
 check_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
-
-# Count the rows that hold a gap, which must be none
-set block [ord::get_db_block]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set used [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict incr used [$box yMin] [expr {[$box xMax] - [$box xMin]}]
-}
-set gaps 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set width [expr {[$box xMax] - [$box xMin]}]
-    if {![dict exists $used [$box yMin]] || [dict get $used [$box yMin]] < $width} {
-        incr gaps
-    }
-}
-if {$gaps > 0} {
-    error "check: $gaps rows are not filled"
-}
-puts "check: every row is filled"
+check_rows_filled
 
 # Write the layout and the netlist before extraction, which drops the
 # router's patches. Taps and fill have no function, so the netlist leaves

@@ -155,9 +155,17 @@ for {set chain 48} {$chain < 64} {incr chain} {
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $hub_x [expr {$hub_x + $hub_width}]] \
     -pin_names [lmap port $ports {get_full_name $port}]
 
-# Put the primitive input, clock and reset on the north edge over the hub
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $hub_x [expr {$hub_x + $hub_width}]] \
-    -pin_names [lmap port [get_ports {prim_* core_clk core_rst_n}] {get_full_name $port}]
+# Spread the primitive input, clock and reset evenly along the north edge
+# over the hub. Left to the pin placer, they crowded its east half and
+# overflowed the top row of the global route there.
+set north_ports [concat prim_valid prim_ready [lmap bit [lsort -integer [lmap port [get_ports {prim_data[*]}] {
+    regsub {.*\[(\d+)\]} [get_full_name $port] {\1}}]] {format {prim_data[%d]} $bit}] core_clk core_rst_n]
+set north_step [expr {$hub_width / [llength $north_ports]}]
+set north_x [expr {$hub_x + $north_step / 2}]
+foreach port $north_ports {
+    place_pin -pin_name $port -layer M5 -location [list $north_x $die_height] -force_to_die_boundary
+    set north_x [expr {$north_x + $north_step}]
+}
 
 # Put APB on the west edge beside the strip
 set strip_y [expr {$core_margin + $tile_height}]

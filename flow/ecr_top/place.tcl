@@ -15,11 +15,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Spread the top's cells around the fixed tiles and SRAMs
 global_placement -timing_driven -routability_driven -density 0.65
 
-# Stitch the top's own chains by place: fifteen of core flops, one of APB flops
-set core_inputs [lmap chain {48 49 50 51 52 53 54 55 56 57 58 59 60 61 62} {format {scan_in[%d]} $chain}]
-set core_outputs [lmap chain {48 49 50 51 52 53 54 55 56 57 58 59 60 61 62} {format {scan_out[%d]} $chain}]
-stitch_scan_chains core_clk $core_inputs $core_outputs 700
-stitch_scan_chains apb_clk {scan_in[63]} {scan_out[63]} 700
+# Stitch the top's own chains by place and record them for the shift test
+source $flow_dir/common/scan_chains.tcl
 
 # Leave the ports that are wired straight to a tile pin unbuffered. Each
 # lies under its tile, and the tile's own port buffer drives it.

@@ -1,0 +1,276 @@
+# SRAM clocks on the register tree
+
+# Return each clock pin of the given macros as {instance pin net}, and take
+# it off its net. The SRAMs' LEFs mark their clock pins as signals, so the
+# pins are found by name.
+proc detach_macro_clocks {masters {clock_pins {clk wclk rclk}}} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $masters [[$inst getMaster] getName]] < 0} {
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            if {[lsearch -exact $clock_pins [[$pin getMTerm] getName]] < 0 || [$pin getNet] eq "NULL"} {
+                continue
+            }
+            lappend detached [list [$inst getName] [[$pin getMTerm] getName] [[$pin getNet] getName]]
+            $pin disconnect
+        }
+    }
+    puts "clock: [llength $detached] SRAM clock pins taken off the tree"
+    return $detached
+}
+
+# Return the net's driving instance, or NULL at a port or an open net
+proc net_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getInst]
+        }
+    }
+    return NULL
+}
+
+# Return the clock port behind a net if only buffers and inverters lie
+# between them, and an empty string if a clock gate or other logic does
+proc ungated_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Return the mean place of the register clock pins on a net, or an empty
+# list if none is on it
+proc register_centre {net} {
+    set count 0
+    set x 0.0
+    set y 0.0
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] || ![string match {DFF*} [[[$pin getInst] getMaster] getName]]
+            && ![string match {SDF*} [[[$pin getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [[$pin getInst] getLocation] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+        incr count
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Return the earliest clock arrival, at the slow corner's late edge, of the
+# registers that drive a macro's inputs, or an empty string if none does
+proc driving_register_arrival {inst_name} {
+    set inputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"]
+    set earliest ""
+    foreach cell [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+        set master [get_property $cell ref_name]
+        if {[string match fake* $master] || $master eq "ecr_tile"} {
+            continue
+        }
+        foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+            set arrival [get_property $clock_pin arrival_max_rise]
+            if {$earliest eq "" || $arrival < $earliest} {
+                set earliest $arrival
+            }
+        }
+    }
+    return $earliest
+}
+
+# Return the ungated nets of the tree that feed leaf buffers, each as
+# {net root arrival x y}, with the arrival at the slow corner's late edge
+proc leaf_feeds {} {
+    set feeds {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]
+            || [string match clkbuf_macro* [$driver getName]]} {
+            continue
+        }
+        set feeds_leaf 0
+        foreach pin [$net getITerms] {
+            if {![$pin isOutputSignal] && [string match clkbuf_leaf* [[$pin getInst] getName]]} {
+                set feeds_leaf 1
+            }
+        }
+        set root [ungated_root $net]
+        if {!$feeds_leaf || $root eq ""} {
+            continue
+        }
+        set name [string map {\\ {}} [$driver getName]]
+        set arrival [get_property [get_pins $name/Y] arrival_max_rise]
+        lassign [$driver getLocation] x y
+        lappend feeds [list $net $root $arrival $x $y]
+    }
+    return $feeds
+}
+
+# Return the nearest feed whose arrival plus the buffer's delay falls 20 to
+# 40 ps ahead of the target, else the one that comes closest to 30 ps ahead
+proc pick_feed {feeds clock_name pin_x pin_y target delay} {
+    set best ""
+    foreach feed $feeds {
+        lassign $feed net root arrival x y
+        if {$root ne $clock_name} {
+            continue
+        }
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set late [expr {$arrival + $delay - $target}]
+        if {$late <= -20 && $late >= -40} {
+            set key [list 0 $distance]
+        } else {
+            set key [list 1 [expr {abs($late + 30)}]]
+        }
+        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+            || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+            set best $feed
+            set best_key $key
+        }
+    }
+    return $best
+}
+
+# Give each macro a clock buffer of its own beside its clock pins, fed from
+# the ungated tree net one level above the leaves that makes the buffer's
+# output arrive 20 to 40 ps before the earliest register driving the macro.
+# The SRAMs' inputs need 50 ps of hold, and the early clock takes most of
+# it. At 30 to 60 ps ahead, the write data was the worst setup path at
+# global route (-95 ps).
+# A macro's clock pin loads as much as fifty register pins, so hanging it
+# on a leaf net slowed that leaf by up to 250 ps. The buffer's delay is
+# first guessed, then measured, and the feed picked again. Needs propagated
+# clocks and wire estimates.
+proc attach_macro_clocks {detached {buffer BUFx4_ASAP7_75t_R} {rounds 3}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+
+    # Group the detached pins by macro, and buffer each macro's pins
+    set by_macro [dict create]
+    foreach item $detached {
+        lassign $item inst_name pin_name clock_name
+        dict lappend by_macro $inst_name [list $pin_name $clock_name]
+    }
+    set macros {}
+    dict for {inst_name pins} $by_macro {
+        set inst [$block findInst $inst_name]
+        lassign [[$inst findITerm [lindex $pins 0 0]] getAvgXY] found pin_x pin_y
+        set buffer_name "clkbuf_macro_[llength $macros]"
+        set buffer_inst [odb::dbInst_create $block $master $buffer_name]
+        $buffer_inst setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+        $buffer_inst setPlacementStatus PLACED
+        set clock_net [odb::dbNet_create $block "${buffer_name}_net"]
+        $clock_net setSigType CLOCK
+        [$buffer_inst findITerm Y] connect $clock_net
+        foreach item $pins {
+            [$inst findITerm [lindex $item 0]] connect $clock_net
+        }
+        set target [driving_register_arrival [string map {\\ {}} $inst_name]]
+        if {$target eq ""} {
+            error "clock: no register drives $inst_name"
+        }
+        set first_pin [string map {\\ {}} $inst_name]/[lindex $pins 0 0]
+        lappend macros [list $inst_name $buffer_inst [lindex $pins 0 1] $pin_x $pin_y $target $first_pin]
+    }
+
+    # Pick each buffer's feed, measure, and pick again with the measured delay
+    set delays [lrepeat [llength $macros] 90.0]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set feeds [leaf_feeds]
+        set feed_arrivals {}
+        foreach macro $macros delay $delays {
+            lassign $macro inst_name buffer_inst clock_name pin_x pin_y target
+            set feed [pick_feed $feeds $clock_name $pin_x $pin_y $target $delay]
+            if {$feed eq ""} {
+                error "clock: no ungated tree net of $clock_name for $inst_name"
+            }
+            set input [$buffer_inst findITerm A]
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect [lindex $feed 0]
+            lappend feed_arrivals [lindex $feed 2]
+        }
+        estimate_parasitics -placement
+        set delays {}
+        foreach macro $macros feed_arrival $feed_arrivals {
+            lassign $macro inst_name buffer_inst clock_name pin_x pin_y target first_pin
+            set arrival [get_property [get_pins $first_pin] arrival_max_rise]
+            lappend delays [expr {$arrival - $feed_arrival}]
+            puts [format "clock: round %d, %s from %s arrives at %.1f ps, earliest driving register at %.1f ps" \
+                $round [$buffer_inst getName] [[[$buffer_inst findITerm A] getNet] getName] $arrival $target]
+        }
+    }
+}
+
+# Print each SRAM clock pin's arrival against the clock arrivals of the
+# registers that drive its inputs, at the slow corner's late edge
+proc report_macro_clocks {detached} {
+    set late 0
+    foreach item $detached {
+        lassign $item inst_name pin_name
+        set name [string map {\\ {}} $inst_name]
+        set arrival [get_property [get_pins $name/$pin_name] arrival_max_rise]
+        set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+        set arrivals {}
+        foreach cell [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+            set master [get_property $cell ref_name]
+            if {[string match fake* $master] || $master eq "ecr_tile"} {
+                continue
+            }
+            foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+                lappend arrivals [get_property $clock_pin arrival_max_rise]
+            }
+        }
+        if {[llength $arrivals] == 0} {
+            puts [format "clock: %s/%s arrives at %.1f ps, no driving register" $name $pin_name $arrival]
+            continue
+        }
+        set arrivals [lsort -real $arrivals]
+        set earliest [lindex $arrivals 0]
+        puts [format "clock: %s/%s arrives at %.1f ps, its %d driving registers at %.1f to %.1f ps" \
+            $name $pin_name $arrival [llength $arrivals] $earliest [lindex $arrivals end]]
+        if {$arrival > $earliest + 5.0} {
+            incr late
+        }
+    }
+    puts "clock: $late SRAM clock pins arrive over 5 ps after their earliest driving register"
+}
+
+# Count the hold buffers on the nets into each kind of macro
+proc report_hold_buffers_at_macros {masters} {
+    foreach master $masters {
+        set buffers [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ne $master} {
+                continue
+            }
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] || [$pin getNet] eq "NULL" || [[$pin getMTerm] getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set net [$pin getNet]
+                for {set depth 0} {$depth < 32} {incr depth} {
+                    set driver [net_driver $net]
+                    if {$driver eq "NULL" || ![string match hold* [$driver getName]]} {
+                        break
+                    }
+                    dict set buffers [$driver getName] 1
+                    set net [[$driver findITerm A] getNet]
+                }
+            }
+        }
+        puts "clock: [dict size $buffers] hold buffers on the inputs of $master"
+    }
+}
