@@ -41,8 +41,10 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # Coverage port and scan chain ends, wired straight to the top's south-edge
 # pins. The top leaves these nets unbuffered, so the tile keeps 40 ps of
 # hold in hand at each of them: at the fast corner the top clocked a far
-# tile up to 35 ps apart from its own registers' mean arrival.
-set_input_delay {*}$outside -max 410 [get_ports cov_ready]
+# tile up to 35 ps apart from its own registers' mean arrival. For the same
+# reason cov_ready, whose top-level budget is 410 ps, keeps 30 ps of setup
+# in hand: the routed top missed it by 15.9 ps at tile 7.
+set_input_delay {*}$outside -max 440 [get_ports cov_ready]
 set_input_delay {*}$outside -min -40 [get_ports cov_ready]
 set_output_delay {*}$outside -max 410 [get_ports {cov_valid cov_mask[*] cov_tag[*] cov_pos[*]}]
 set_output_delay {*}$outside -min -40 [get_ports {cov_valid cov_mask[*] cov_tag[*] cov_pos[*]}]
