@@ -21,7 +21,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all tile tile-place tile-clock tile-grt tile-route tile-final tile-views scan-check-tile scan-check-top gated-flops threshold-share top-place top-clock top-grt top-route top-final top ci-flow floorplan-check floorplan-check-top test model early ci FORCE
+.PHONY: all tile tile-place tile-clock tile-grt tile-route tile-final tile-views scan-check-tile scan-check-top gated-flops threshold-share top-place top-clock top-grt top-route top-eco top-final top ci-flow floorplan-check floorplan-check-top test model early ci FORCE
 
 all: tile-place
 
@@ -158,8 +158,18 @@ $(TOP)/route.odb $(TOP)/route.def &: $(TOP)/route.inputs
 
 top-route: $(TOP)/route.def
 
+# Repair the last misses on the routed top's extracted wires, and reroute
+# only the nets that the repair touched
+$(TOP)/eco.inputs: $(TOP)/route.def $(TOP_STAGE) flow/ecr_top/eco.tcl FORCE
+	$(stamp)
+
+$(TOP)/eco.odb $(TOP)/eco.def &: $(TOP)/eco.inputs
+	$(call layout_stage,flow/ecr_top/eco.tcl,$(TOP),eco)
+
+top-eco: $(TOP)/eco.def
+
 # Fill, final database, DEF, netlist and parasitics of the routed top
-$(TOP)/final.inputs: $(TOP)/route.def $(TOP_STAGE) flow/ecr_top/final.tcl FORCE
+$(TOP)/final.inputs: $(TOP)/eco.def $(TOP_STAGE) flow/ecr_top/final.tcl FORCE
 	$(stamp)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.inputs

@@ -13,6 +13,10 @@ proc check_constraints {report} {
     set gaps {}
     set heading ""
     foreach line $lines {
+        # Skip the tool's own messages, which the report can catch
+        if {[string match {\[*} $line]} {
+            continue
+        }
         if {[string match "Warning:*" $line]} {
             set heading $line
             continue

@@ -5,7 +5,7 @@ set build $::env(FLOW_BUILD)
 source $flow_dir/ecr_top/libraries.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/reports.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/ecr_top.func.sdc
 set_propagated_clock [all_clocks]

@@ -84,7 +84,7 @@ set ram_width [ord::dbu_to_microns [[[lindex [instances_of fakeram_256x128] 0] g
 set ram_height [ord::dbu_to_microns [[[lindex [instances_of fakeram_256x128] 0] getMaster] getHeight]]
 set pair_width [expr {2 * $ram_width + $store_column}]
 set store_width [expr {4 * $pair_width + 3 * 2 * $macro_halo}]
-set store_x [expr {$hub_x + ($hub_width - $store_width) / 2}]
+set store_x [expr {$hub_x + $hub_width - $store_width - $channel}]
 foreach ram [instances_of fakeram_256x128] {
     regexp {g_bank\[([0-9]+)\]\.u_(low|high)} [string map {\\ {}} [$ram getName]] -> bank half
     set pair_x [expr {$store_x + $bank * ($pair_width + 2 * $macro_halo)}]
@@ -95,16 +95,24 @@ foreach ram [instances_of fakeram_256x128] {
     }
 }
 
-# Place the bin table regfiles on their sides above the store, pins down
+# Place the bin table regfiles upright west of the store, as a pair of
+# columns facing a logic column of their own. On their sides above the store
+# their pins lay off the router's tracks. Split between both ends of the hub,
+# one clock gate's branch spanned the hub and launched 500 ps late.
 set regfiles [instances_of fakeregfile_128x64]
 set regfile_master [[lindex $regfiles 0] getMaster]
-set regfile_long [ord::dbu_to_microns [$regfile_master getHeight]]
-set regfile_short [ord::dbu_to_microns [$regfile_master getWidth]]
-set regfile_y [expr {$core_margin + $ram_height + 2 * $macro_halo}]
-set regfile_step [expr {$store_width / 4}]
+set regfile_width [ord::dbu_to_microns [$regfile_master getWidth]]
+set regfile_height [ord::dbu_to_microns [$regfile_master getHeight]]
+set regfile_gap [expr {3 * $macro_halo}]
+set table_column 14.0
 foreach regfile $regfiles k {0 1 2 3} {
-    set x [expr {$store_x + $k * $regfile_step + ($regfile_step - $regfile_long) / 2}]
-    place_macro -macro_name [$regfile getName] -location [list $x $regfile_y] -orientation R90
+    set y [expr {$core_margin + $regfile_gap + ($k % 2) * ($regfile_height + $regfile_gap)}]
+    if {$k < 2} {
+        place_macro -macro_name [$regfile getName] -location [list [expr {$hub_x + $channel}] $y] -orientation MY
+    } else {
+        set x [expr {$hub_x + $channel + $regfile_width + $table_column}]
+        place_macro -macro_name [$regfile getName] -location [list $x $y] -orientation R0
+    }
 }
 
 # Keep cells off each macro's halo, and soft-block the channels between the

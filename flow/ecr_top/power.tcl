@@ -31,17 +31,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -voltage_domains Core -macro -cells ecr_tile -halo {0 0 0 0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Join the upright SRAMs' M4 rails to the M5 columns that cross them
-define_pdn_grid -name record_store -voltage_domains Core -macro -cells fakeram_256x128 -orient {R0 MY} \
+# Join the upright SRAMs' and regfiles' M4 rails to the M5 columns that cross them
+define_pdn_grid -name macros -voltage_domains Core -macro -cells {fakeram_256x128 fakeregfile_128x64} -orient {R0 MY} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid record_store -layers {M4 M5}
-
-# Join the regfiles, on their sides, from M6 across their upright M4 rails
-define_pdn_grid -name bin_table -voltage_domains Core -macro -cells fakeregfile_128x64 -orient {R90 R270 MXR90 MYR90} \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid bin_table -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
-add_pdn_connect -grid bin_table -layers {M4 M6}
-add_pdn_connect -grid bin_table -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 check_power_grid -net VDD
