@@ -42,9 +42,9 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # pins. The top leaves these nets unbuffered, so the tile keeps 40 ps of
 # hold in hand at each of them: at the fast corner the top clocked a far
 # tile up to 35 ps apart from its own registers' mean arrival. For the same
-# reason cov_ready, whose top-level budget is 410 ps, keeps 30 ps of setup
-# in hand: the routed top missed it by 15.9 ps at tile 7.
-set_input_delay {*}$outside -max 440 [get_ports cov_ready]
+# reason cov_ready, whose top-level budget is 410 ps, keeps 60 ps of setup
+# in hand: routed tops missed it by up to 21.6 ps with 30 ps in hand.
+set_input_delay {*}$outside -max 470 [get_ports cov_ready]
 set_input_delay {*}$outside -min -40 [get_ports cov_ready]
 set_output_delay {*}$outside -max 410 [get_ports {cov_valid cov_mask[*] cov_tag[*] cov_pos[*]}]
 set_output_delay {*}$outside -min -40 [get_ports {cov_valid cov_mask[*] cov_tag[*] cov_pos[*]}]
