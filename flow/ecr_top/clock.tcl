@@ -30,6 +30,9 @@ read_sdc constraints/ecr_top.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Delay each tile's clock so that its registers arrive with the top's own
+delay_tile_clocks $tile_views/ecr_tile_SS.lib
+
 # Give each SRAM a clock buffer of its own that clocks it no later than the
 # registers that drive it, so that its inputs need few hold buffers
 attach_macro_clocks $macro_clock_pins

@@ -58,6 +58,11 @@ proc instances_of {master_name} {
     return [lmap item [lsort -integer -index 0 [lsort -index 1 $found]] {lindex $item 2}]
 }
 
+# Leave rows under the tiles for the buffers of the ports that lead straight
+# to tile pins, since every port needs a buffer of the top's own. The tap
+# stage cuts the rows within a macro halo of the tiles, so 16 rows leave 8.
+set port_rows 16
+
 # Place the tiles in a row on the south edge, 0 to 3 west of the hub and
 # 4 to 7 east of it, so that each coverage port lies on the edge
 set tiles [instances_of ecr_tile]
@@ -66,6 +71,7 @@ set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 set hub_width [expr {$core_width - 8 * $tile_width - 8 * $channel}]
 set hub_x [expr {$core_margin + 4 * $tile_width + 4 * $channel}]
+set tile_y [expr {$core_margin + $port_rows * $row_height}]
 set tile_x {}
 foreach tile $tiles k {0 1 2 3 4 5 6 7} {
     set x [expr {$core_margin + $k * ($tile_width + $channel)}]
@@ -73,7 +79,7 @@ foreach tile $tiles k {0 1 2 3 4 5 6 7} {
         set x [expr {$x + $hub_width + $channel}]
     }
     lappend tile_x $x
-    place_macro -macro_name [$tile getName] -location [list $x $core_margin] -orientation R0
+    place_macro -macro_name [$tile getName] -location [list $x $tile_y] -orientation R0
 }
 puts [format "floorplan: tiles %.3f x %.3f um, hub %.3f um wide at x %.3f" $tile_width $tile_height $hub_width $hub_x]
 
@@ -132,7 +138,7 @@ foreach x $tile_x k {0 1 2 3 4 5 6 7} {
     }
     set x0 [ord::microns_to_dbu [expr {$x + $tile_width}]]
     set x1 [ord::microns_to_dbu [expr {$x + $tile_width + $channel}]]
-    set blockage [odb::dbBlockage_create $block $x0 [ord::microns_to_dbu $core_margin] $x1 [ord::microns_to_dbu [expr {$core_margin + $tile_height}]]]
+    set blockage [odb::dbBlockage_create $block $x0 [ord::microns_to_dbu $tile_y] $x1 [ord::microns_to_dbu [expr {$tile_y + $tile_height}]]]
     $blockage setSoft
 }
 
@@ -176,7 +182,7 @@ foreach port $north_ports {
 }
 
 # Put APB on the west edge beside the strip
-set strip_y [expr {$core_margin + $tile_height}]
+set strip_y [expr {$tile_y + $tile_height}]
 set_io_pin_constraint -region [format "left:%.3f-%.3f" $strip_y [expr {$die_height - $core_margin}]] \
     -pin_names [lmap port [get_ports apb_*] {get_full_name $port}]
 place_pins -hor_layers M4 -ver_layers M5

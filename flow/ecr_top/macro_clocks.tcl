@@ -118,28 +118,36 @@ proc leaf_feeds {} {
 }
 
 # Return the nearest feed whose arrival plus the buffer's delay falls 20 to
-# 40 ps ahead of the target, else the one that comes closest to 30 ps ahead
+# 40 ps ahead of the target, else the one that comes closest to 30 ps ahead.
+# Feeds are sought within 30 um first, then ever further, because a far
+# feed gave the buffer's input a 360 ps slew.
 proc pick_feed {feeds clock_name pin_x pin_y target delay} {
-    set best ""
-    foreach feed $feeds {
-        lassign $feed net root arrival x y
-        if {$root ne $clock_name} {
-            continue
+    foreach reach {30 60 120 1000} {
+        set reach_dbu [ord::microns_to_dbu $reach]
+        set best ""
+        foreach feed $feeds {
+            lassign $feed net root arrival x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$root ne $clock_name || $distance > $reach_dbu} {
+                continue
+            }
+            set late [expr {$arrival + $delay - $target}]
+            if {$late <= -20 && $late >= -40} {
+                set key [list 0 $distance]
+            } else {
+                set key [list 1 [expr {abs($late + 30)}]]
+            }
+            if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+                || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+                set best $feed
+                set best_key $key
+            }
         }
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        set late [expr {$arrival + $delay - $target}]
-        if {$late <= -20 && $late >= -40} {
-            set key [list 0 $distance]
-        } else {
-            set key [list 1 [expr {abs($late + 30)}]]
-        }
-        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
-            || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
-            set best $feed
-            set best_key $key
+        if {$best ne ""} {
+            return $best
         }
     }
-    return $best
+    return ""
 }
 
 # Give each macro a clock buffer of its own beside its clock pins, fed from
@@ -272,5 +280,107 @@ proc report_hold_buffers_at_macros {masters} {
             }
         }
         puts "clock: [dict size $buffers] hold buffers on the inputs of $master"
+    }
+}
+
+# Return the mean clock arrival of the top's own registers, at the slow
+# corner's late edge
+proc register_mean_arrival {} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match fake* $master] || $master eq "ecr_tile"} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+# Return the first value of the tile view's late clock insertion delay
+proc tile_insertion {lib_file} {
+    set handle [open $lib_file]
+    set text [read $handle]
+    close $handle
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text -> value]} {
+        error "clock: no max_clock_tree_path in $lib_file"
+    }
+    return $value
+}
+
+# Delay each tile's clock with a chain of buffers after its clock gate, so
+# that the tile's registers arrive with the top's own. The tree builder
+# balanced the tile pins with their insertion delay, but the east tiles
+# still came 16 to 24 ps before the top's mean, and their cov_ready inputs
+# missed the top's budget. The buffer count is guessed, measured and set
+# again.
+proc delay_tile_clocks {lib_file {buffer BUFx4_ASAP7_75t_R} {rounds 3}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set insertion [tile_insertion $lib_file]
+
+    # Note each tile's gate net and the gate's place
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "ecr_tile"} {
+            set net [[$inst findITerm clk] getNet]
+            lassign [[net_driver $net] getLocation] x y
+            lappend tiles [list $inst $net $x $y]
+        }
+    }
+
+    set counts [lrepeat [llength $tiles] 0]
+    set per_buffer 25.0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set mean [register_mean_arrival]
+        set new_counts {}
+        set number 0
+        foreach tile $tiles count $counts {
+            lassign $tile inst gate_net x y
+            incr number
+            set plain [string map {\\ {}} [$inst getName]]
+            set arrival [get_property [get_pins $plain/clk] arrival_max_rise]
+            set wanted [expr {max(0, $count + int(round(($mean - $insertion - $arrival) / $per_buffer)))}]
+            puts [format "clock: round %d, %s clock at %.1f ps, registers' mean %.1f ps, tile insertion %.1f ps, %d buffers, now %d" \
+                $round $plain $arrival $mean $insertion $count $wanted]
+            lappend new_counts $wanted
+
+            # Take the old chain out and build the new one from the gate's net
+            set pin [$inst findITerm clk]
+            for {set k 1} {$k <= $count} {incr k} {
+                set name "clkbuf_tile_${number}_$k"
+                set buffer_inst [$block findInst $name]
+                set output_net [[$buffer_inst findITerm Y] getNet]
+                odb::dbInst_destroy $buffer_inst
+                odb::dbNet_destroy $output_net
+            }
+            if {[$pin getNet] ne "NULL"} {
+                $pin disconnect
+            }
+            set net $gate_net
+            for {set k 1} {$k <= $wanted} {incr k} {
+                set buffer_inst [odb::dbInst_create $block $master "clkbuf_tile_${number}_$k"]
+                $buffer_inst setLocation $x $y
+                $buffer_inst setPlacementStatus PLACED
+                [$buffer_inst findITerm A] connect $net
+                set net [odb::dbNet_create $block "clkbuf_tile_${number}_${k}_net"]
+                $net setSigType CLOCK
+                [$buffer_inst findITerm Y] connect $net
+            }
+            $pin connect $net
+        }
+        set counts $new_counts
+        estimate_parasitics -placement
+    }
+
+    # Print where the tiles' clocks landed
+    set mean [register_mean_arrival]
+    foreach tile $tiles count $counts {
+        set plain [string map {\\ {}} [[lindex $tile 0] getName]]
+        set arrival [get_property [get_pins $plain/clk] arrival_max_rise]
+        puts [format "clock: %s clock at %.1f ps with %d buffers, %.1f ps from the registers' mean less the tile's insertion" \
+            $plain $arrival $count [expr {$arrival + $insertion - $mean}]]
     }
 }

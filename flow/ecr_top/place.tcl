@@ -18,22 +18,7 @@ global_placement -timing_driven -routability_driven -density 0.65
 # Stitch the top's own chains by place and record them for the shift test
 source $flow_dir/common/scan_chains.tcl
 
-# Leave the ports that are wired straight to a tile pin unbuffered. Each
-# lies under its tile, and the tile's own port buffer drives it.
-set direct 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
-        continue
-    }
-    if {[[[[lindex [$net getITerms] 0] getInst] getMaster] getName] eq "ecr_tile"} {
-        set_dont_touch [get_nets [$net getName]]
-        incr direct
-    }
-}
-puts "place: $direct ports wired straight to tile pins"
-
-# Buffer the other ports, then repair slew, load and the late paths
+# Buffer every port, then repair slew, load and the late paths
 buffer_ports
 estimate_parasitics -placement
 repair_design

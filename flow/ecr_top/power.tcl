@@ -6,11 +6,13 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
-# Feed the top's rows as the tiles do, from M5 columns and M6 rails
+# Feed the top's rows from M5 columns and M6 rails. The M5 columns stand
+# four times as dense as the tiles' own, because they alone feed the SRAMs'
+# M4 rails: at 5.4 um a regfile met one or two, and dropped 3.5%.
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Cross the whole die with M7, which meets the tiles' M6 rails, then the
