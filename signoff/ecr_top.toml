@@ -32,6 +32,14 @@ lef = "build/ecr_tile/views/ecr_tile.lef"
 gds = "build/ecr_tile/final.gds"
 lib = { slow = "build/ecr_tile/views/ecr_tile_SS.lib", typical = "build/ecr_tile/views/ecr_tile_TT.lib", fast = "build/ecr_tile/views/ecr_tile_FF.lib" }
 
+# Inputs that the interface leaves unread: APB byte-address bits, write-data
+# bits above the widest register (GRID, 18 bits) and the primitive's three
+# reserved bits
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "prim_data[317]", "prim_data[318]", "prim_data[319]"]
+reason = "the interface ignores apb_paddr[1:0] and prim_data[319:317], and no register is wider than 18 bits"
+
 # Reset inputs, each into its own two-flop synchronizer
 [[crossing]]
 scheme = "reset"
