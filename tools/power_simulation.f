@@ -1,0 +1,2 @@
+--two-state=random:1
+--two-state-module ecr_top
