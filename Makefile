@@ -21,7 +21,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all tile tile-place tile-clock tile-grt tile-route tile-final tile-views scan-check-tile scan-check-top gated-flops threshold-share top-place top-clock top-grt top-route top-eco top-final top ci-flow floorplan-check floorplan-check-top test model early ci FORCE
+.PHONY: all tile tile-place tile-clock tile-grt tile-route tile-final tile-views scan-check-tile scan-check-top gated-flops threshold-share flat-timing power-ratio ir-summed top-place top-clock top-grt top-route top-eco top-final top ci-flow floorplan-check floorplan-check-top test model early ci FORCE
 
 all: tile-place
 
@@ -209,6 +209,20 @@ scan-check-top: $(TOP)/final.v $(TOP)/scan_chains.txt $(TILE)/final.v $(TILE)/sc
 		--block ecr_tile=$(TILE)/final.v:$(TILE)/scan_chains.txt \
 		--extra sim/fakeram_256x128.sv --extra sim/fakeregfile_128x64.sv --work $(BUILD)/dft/top
 
+# Time both levels flat from the sign-off runs' netlists and parasitics, each
+# mode at the slow and fast corners
+flat-timing:
+	python3 scripts/flat_timing.py --out $(BUILD)/flat_timing
+
+# Power of the idle and binning runs against full load, and the summed drop
+# of tile and top at 1.25 times full load, on the routed netlists
+power-ratio: $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef
+	python3 scripts/power_ratio.py --level top --work $(BUILD)/power --top-netlist $(TOP)/final.v \
+		--top-def $(TOP)/final.def --top-spef $(TOP)/final.spef
+
+ir-summed: power-ratio
+	python3 scripts/ir_summed.py --power-work $(BUILD)/power --work $(BUILD)/ir --top-def $(TOP)/final.def
+
 # Hold the placed levels to the floorplan and scan targets
 floorplan-check: $(TILE)/placed.def
 	python3 scripts/check_floorplan.py --level ecr_tile --def $(TILE)/placed.def
@@ -240,6 +254,6 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) early
 
-# Shrink the top's placed picture for the README
-doc/images/ecr_top_placed.png: $(TOP)/placed.png
+# Shrink the routed top's picture for the README
+doc/images/ecr_top_final.png: $(TOP)/final.png
 	convert $< -resize 1400x $@

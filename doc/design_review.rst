@@ -63,8 +63,9 @@ placements.
      - Four face-to-face pairs, each facing its own logic column of at least
        10 um, with taps placed by script. The die grows to about 650 x 130 um.
      - Floorplan check (macro orientation, pin sides, keep-outs, tap
-       distance). First top placement and its early tap check.
-     - open
+       distance) and the routed top's sign-off placement check, both
+       passed in run ``013-top-signoff``.
+     - closed
    * - R5
      - The top's estimate left out about 8,400 hold buffers on the 1,680
        macro inputs and undercounted the free map.
@@ -73,8 +74,10 @@ placements.
        registers and report hold buffers at each macro. Estimate the top at
        about 22,000 cells and correct it from the first synthesis.
      - Cell count of the first synthesis by unit and hold buffer count after
-       the first clock tree.
-     - open
+       the first clock tree: 41 at the macros after the tree and 452 after
+       global route (*Floorplan*, Clocks). Seven of the twelve macros still
+       arrive up to 57 ps after their earliest driving register.
+     - closed
    * - R6
      - The hub's 46 mW of SRAM power under about four bumps a rail gives 1.8%
        to 3.6% drop at full load, against a top share of 1.8%.
@@ -82,9 +85,9 @@ placements.
      - Share the drop as 0.4% in a tile and 2.0% at the top. Estimate the
        drop on the first floorplan and size the M8 and M9 straps over the
        hub from it.
-     - Early IR estimate on the first top floorplan, the top's IR check and
-       the summed-drop script.
-     - open
+     - Early IR estimate on the first top floorplan, the top's IR check
+       (1.79% on VDD in run ``013-top-signoff``) and the summed-drop script.
+     - closed
    * - R7
      - A 32x32 triangle 16 pixels into a bin gives the slice one record of
        2x2 stamps and 256 pixel tests a cycle. At eight stamps a record every
@@ -139,8 +142,9 @@ placements.
        bin table would never clear.
      - minor
      - Use the project's own models of both macros behind the wrappers.
-     - Bench runs on RTL and on netlists, and the sign-off macro check.
-     - open
+     - Bench runs on RTL and on netlists, and the sign-off macro check,
+       both passed in run ``013-top-signoff``.
+     - closed
    * - S1
      - Two banks take the same slots. One bank holds for a cycle on a store
        conflict while another advances, and both had been offered the same

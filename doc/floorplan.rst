@@ -69,7 +69,7 @@ include the growth of the scan swap, since the layout receives scan flops.
      - Size (um)
      - Content
    * - Die
-     - 552.15 x 110.43
+     - 599.994 x 119.88
      - core inset by 0.54 um (two rows)
    * - Tile
      - 37.422 x 93.150
@@ -78,25 +78,30 @@ include the growth of the scan swap, since the layout receives scan flops.
      - 4.0
      - between neighbouring tiles and beside the hub, soft-blocked
    * - Hub
-     - 219.694 x 109.35
+     - 267.538 x 118.80
      - from x = 166.228 um, between tile 3 and tile 4
    * - Strip
-     - 16.2 high
-     - above the tiles, y = 93.69 to 109.89 um
+     - 21.33 high
+     - above the tiles, y = 98.01 to 119.34 um
 
-The top's own area is 33,087 um2 in this outline, so those cells and SRAMs
-filled it to 52.3%. The top's floorplan stage prints the outline that the
-current areas would give, so a change of the RTL shows against the frozen
-one. The latest top RTL has 30,273 cells (5,235 um2 after the scan swap),
-which fill the outline to 53.2% and would ask for 555.5 x 111.1 um. The first cut of the plan (650 x 130 um with 56 x 114 um
-tiles) came from estimates of 26,000 cells a tile. Synthesis gave 11,161, so
-the tiles are narrower and the die lower. The die height is the tile height
-plus the strip, so the tile floorplan takes its row count from the outline.
+The outline first followed the rule exactly, at 552.15 x 110.43 um. On it
+the writer spread along the strip over the east tiles, where the record bus
+must run, and the global route overflowed there. The die was widened to
+599.99 x 119.88 um, still 5:1, and the top's own area grew to 44,040 um2, which
+its synthesized cells and SRAMs fill to 39.9%. That misses the 52% of the
+outline rule, and the miss stands in ``signoff/pending`` with this cause. The
+run record ``012-top-route`` gives the figures. The top's floorplan stage
+prints the outline that the current areas would give, so a change of the RTL
+shows against the frozen one. The first cut of the plan (650 x 130 um with
+56 x 114 um tiles) came from estimates of 26,000 cells a tile. Synthesis gave
+11,161, so the tiles are narrower and the die lower. The die height is the
+tile height plus the strip, so the tile floorplan takes its row count from
+the outline.
 
 Note that the hub is sized by its own content, not by the top's average. It
 holds the 8 SRAMs of the record store (11,236 um2), the 4 regfiles and most of
-the top's logic in 24,000 um2. Its remaining width, beyond the store's 217.8
-um, is 1.9 um.
+the top's logic. The store stands at the hub's east end and the regfiles at
+its west end, with the writer and the dispatcher in the band above the store.
 
 Tile
 ----
@@ -122,8 +127,10 @@ each row, with an endcap at both ends.
 Top
 ---
 
-The tiles are placed upright on the core's south edge, tiles 0 to 3 west of
-the hub and 4 to 7 east of it, with 4 um channels. A soft placement blockage
+The tiles are placed upright 16 rows above the core's south edge, tiles 0 to
+3 west of the hub and 4 to 7 east of it, with 4 um channels. The tap stage
+cuts the rows within a macro halo of a tile, so 8 rows stay under each tile
+for the buffers of its ports. A soft placement blockage
 covers each channel between two tiles, so that the channels stay free for the
 top's north-south wires below M7.
 
@@ -132,9 +139,12 @@ one a bank. The low SRAM of each bank is mirrored (MY), so its pins face east,
 and the high SRAM is upright (R0), with its pins facing west. Between them is
 the bank's logic column of 18 um, wide enough that the tap placement reaches
 its rows past the 2 um halos. Neighbouring pairs stand back to back, 4 um
-apart. The four bin table regfiles lie on their sides (R90) above the store,
-one over each pair, with their pins facing down toward the logic band. Every
-macro has a hard placement halo of 2 um.
+apart. The store stands at the hub's east end, 4 um from it. The four bin
+table regfiles stand upright at the hub's west end as two columns of two,
+the west column mirrored (MY) and the east one upright, so that both face a
+14 um logic column of their own. On their sides above the store, the router
+found no access to their pins, which then lie off its tracks. Every macro has
+a hard placement halo of 2 um.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -145,7 +155,7 @@ macro has a hard placement halo of 2 um.
      - Where
    * - North
      - ``prim_*``, ``core_clk``, ``core_rst_n``
-     - over the hub
+     - over the hub, evenly spaced in index order
    * - South
      - ``cov_*`` and ``scan_in``/``scan_out`` 0 to 47 of tile k
      - under tile k
@@ -154,15 +164,15 @@ macro has a hard placement halo of 2 um.
      - under the hub
    * - West
      - ``apb_*``
-     - beside the strip, y = 93.69 to 109.89 um
+     - beside the strip, y = 98.01 to 119.34 um
 
-The 912 ports that are wired straight to a tile pin get no top-level buffer:
-the tile's own port buffer drives them across less than a micron. Every other
-port is buffered.
+Every port has a buffer of the top's own, as the sign-off's electrical check
+asks. The buffers of the 912 ports that lead straight to a tile pin stand in
+the rows under the tile.
 
-The strip is 16.2 um high, which gives 337 tracks on M4 and 253 on M6. One
+The strip is 21.33 um high, which gives 444 tracks on M4 and 333 on M6. One
 copy of the 272-bit record and bin bus runs each way from the hub, so it fits
-on M4 and M6 with room for the grid's M6 rails.
+on M4 and M6 with room for the grid's M6 rails and the top's own logic.
 
 Power grid
 ----------
@@ -181,11 +191,11 @@ Power grid
      -
    * - M5
      - 0.12 um at 5.4 um
-     - 0.12 um at 5.4 um
-     - crosses the SRAMs' M4 rails
+     - 0.12 um at 1.35 um
+     - crosses the SRAMs' and regfiles' M4 rails
    * - M6
      - 0.288 um at 5.4 um
-     - 0.288 um at 5.4 um, 2.7 um over the regfiles
+     - 0.288 um at 5.4 um
      - the tile's supply pins
    * - M7
      -
@@ -201,9 +211,11 @@ Power grid
      - power only, the top's supply pins
 
 The bumps form a checkerboard of VDD and VSS at 50 um pitch, at x = 25 + 50 i
-and y = 25 + 50 j. That gives 11 bumps a rail over the die, and 5 of each over
+and y = 25 + 50 j. That gives 12 bumps a rail over the die, and 6 of each over
 the hub. Each M9 pair lies under a bump column, so a 16 um pad covers a strap
-of both rails.
+of both rails. ``scripts/bump_sources.py`` writes the sign-off's feed points
+(``signoff/ecr_top.bumps.toml``), three on each strap of a rail under each of
+its pads.
 
 Static drop
 ~~~~~~~~~~~
@@ -280,21 +292,93 @@ timing view has a clock pin of 776 fF, so each single ICGx1 draws 0.6 mA from
 the M1 rails. Once the tile has its own tree, that pin is one buffer, and the
 estimate must be repeated then.
 
+Routed drop
+~~~~~~~~~~~
+
+On the routed top (run ``013-top-signoff``) the sign-off's ir check found a
+worst drop of 12.5 mV (1.79%) on VDD and 11.8 mV (1.69%) on VSS at full load,
+fed at the bump points. The worst VDD point lies at the bin table regfiles.
+The tile's own run found 0.21%. Summed, the two worsts make 2.0% at full load
+and 2.5% at 1.25 times full load, within the 3% limit, although they lie at
+different places.
+
+``make ir-summed`` adds the tile's drop to the top's at the tile pins at 1.25
+times full load, and draws the maps below (``scripts/ir_summed.py`` writes
+them, and they were copied from its run). It gives 0.84% on VDD and 1.00% on
+VSS. Its top figures are about half of the sign-off's even at the higher
+load. The script loads each SRAM with 1.25 times the figure of the limits
+alone. The sign-off's drop log reads as if it added the SRAMs' own Liberty
+power to that figure, which would explain most of the gap, but that was not
+confirmed. Until it is, the sum of the sign-off's figures is the one to judge.
+
+.. image:: images/ir_top_VDD.png
+   :alt: Drop of the top's VDD grid at 1.25 times full load
+
+.. image:: images/ir_top_VSS.png
+   :alt: Drop of the top's VSS grid at 1.25 times full load
+
+.. image:: images/ir_tile_VDD.png
+   :alt: Drop of the tile's VDD grid
+
+.. image:: images/ir_tile_VSS.png
+   :alt: Drop of the tile's VSS grid
+
 Clocks
 ------
 
 ``core_clk`` enters on the north edge at the middle of the hub. Its trunk runs
 along the strip to both ends, and each tile's clock passes the tile clock gate
-(``ecr_tile_clock``), which the placer puts in the strip directly above its
-tile. The gate's enable register sits
-beside it on the ungated branch. ``apb_clk`` enters on the west edge, beside
-the APB logic at the west end of the strip.
+(``ecr_tile_clock``), which the placer puts in the strip above its tile. The
+gate's enable register sits beside it on the ungated branch. ``apb_clk``
+enters on the west edge, beside the APB logic at the west end of the strip.
 
-The tile's own tree is built by ``flow/ecr_tile/clock.tcl`` from BUFx4 to
-BUFx12 buffers: 192 buffers for 2,222 flops and 373 clock gates, with a
-latency of 242 to 257 ps and 15 ps of skew. The top's tree, and with it the
-balancing of the SRAM clock pins against their driving registers, is not
-built yet.
+Each level's tree is built from BUFx4 to BUFx12 buffers, with clock wires
+priced on M5. The tile's tree has 182 buffers for 2,222 flops and 373 clock
+gates, with a latency of 225 to 249 ps and 24 ps of skew. At the top the tree
+builder counts each tile's clock pin with the insertion delay of the tile's
+timing view. The top's tree has 977 buffers on ``core_clk`` and 65 on
+``apb_clk``.
+
+The tree builder still clocked some tiles 16 to 24 ps before the mean of the
+top's own registers, and their ``cov_ready`` inputs then missed the top's
+budget. After the tree, each tile's clock gets a chain of buffers after its
+gate until the tile's clock pin plus the insertion delay of its view lands on
+that mean (``delay_tile_clocks`` in ``flow/ecr_top/macro_clocks.tcl``). In run
+``012-top-route`` tiles 4, 5 and 7 took one buffer each, and every tile landed
+within 27 ps of the mean.
+
+The SRAM clock pins come off the net before the tree is built, because the
+tree builder would put them on a macro tree of their own. After the tree,
+each SRAM gets a clock buffer of its own beside its pins. Its feed is the
+ungated tree net above the leaves, within 30 um if one serves, that brings the
+buffer's output 20 to 40 ps ahead of the earliest register that drives the
+SRAM. A macro's clock pin loads about 25 fF, so hanging it on a leaf net
+slowed the leaf by up to 250 ps, and a far feed gave the buffer's input a
+360 ps slew. The stage prints each SRAM's clock arrival against its driving
+registers and the hold buffers on each macro's inputs.
+
+.. list-table:: SRAM clocks in run ``012-top-route`` (slow corner, late edge)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macros
+     - Clock against earliest driving register
+     - Hold buffers on inputs, after the tree and after global route
+   * - Record store banks 1 to 3 and bank 3 high
+     - 25 to 30 ps ahead
+     - 31, 367 (all eight SRAMs)
+   * - Record store bank 0 and bank 3 low
+     - 30 to 57 ps after
+     -
+   * - Bin table regfiles
+     - 22 to 23 ps after
+     - 10, 85
+
+No feed within reach fell in the window for seven of the twelve macros, which
+then arrive up to 57 ps after their earliest driving register, against the
+plan. Setup and hold are met in the routed top all the same, and the 452 hold
+buffers at the macros stand against about 8,400 that the review's finding R5
+counted for macros clocked by a tree of their own.
 
 Scan
 ----
@@ -312,26 +396,31 @@ stripe in bands of eight rows. No chain ends on a synchronizer's first stage.
 
    * - Chains
      - Flops each
-     - State
+     - Ports
    * - Tile, 6
      - 370 to 371
-     - stitched
+     - the tile's ``scan_in``/``scan_out`` 0 to 5, wired to the top's 6k to 6k+5
+   * - Top, core clock, 15
+     - 476 to 477
+     - ``scan_in``/``scan_out`` 48 to 62
    * - Top, APB clock, 1
      - 360
-     - stitched
-   * - Top, core clock, 9
-     - 796 to 797
-     - over the limit: 7,170 core flops need more than 9 chains of 700
+     - ``scan_in``/``scan_out`` 63
+
+``make scan-check-top`` shifts a pattern through all 64 chains of the routed
+top, the tiles' included, on the final netlists (25,280 flops, 517 cycles,
+zero delay). It passes.
 
 Results
 -------
 
-``make tile-place`` and ``make top-place`` build each level through detailed
-placement. ``scripts/check_floorplan.py`` holds the placed DEF and the flow's
-routing-layer settings to this plan. Slack is at the slow corner with 5%
-derates, the locked uncertainty and ideal clocks.
+``make tile`` and ``make top`` build each level through GDS.
+``scripts/check_floorplan.py`` holds a placed DEF and the flow's
+routing-layer settings to this plan. Slack is sign-off's timer on the flow's
+own extraction, at the slow corner for setup and the worst corner for hold,
+with 5% derates and the locked uncertainty.
 
-.. list-table:: Placed levels
+.. list-table:: Routed levels (run ``012-top-route``)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -339,31 +428,27 @@ derates, the locked uncertainty and ideal clocks.
      - Tile
      - Top
      - Note
-   * - Cells, taps aside
-     - 12,291
-     - 39,784
-     - after port buffers and repair
+   * - Cells
+     - 13,837
+     - 52,391
+     - taps and fill aside
    * - Utilization
-     - 61.4%
-     - 57.5% of its own area
-     - taps included
+     - 66% of its core
+     - 67% of the die with tiles and SRAMs
+     - after fill
    * - SLVT share
-     - 9.3%
-     - 10.3%
+     - 10.8%
+     - 18.8%
      - limit 35%
    * - Setup WNS, TNS
-     - +32.1 ps, 0
-     - -2.2 ps, -2.2 ps
-     - ideal clocks
-   * - Floorplan check
-     - pass
-     - fails on the core chains
-     - 797 flops a chain
-
-The top figures are those of the latest RTL (30,273 cells, 7,530 flops). Its
-one failing endpoint is ``u_lists.u_free_map.map[12]``, by 2.2 ps. An earlier
-top RTL failed by 45.7 ps on paths of its own logic, which the run record
-``005-top-rtl-paths`` lists.
-
-Nothing was routed, and no clock tree was built. The tile's timing view used
-by the top comes from the placed tile with ideal clocks.
+     - +28.4 ps, 0
+     - +15.9 ps, 0
+     -
+   * - Hold WNS
+     - +12.7 ps
+     - +13.2 ps
+     -
+   * - Router violations
+     - 0
+     - 0
+     -

@@ -446,3 +446,10 @@ primitives and the directed cases (ties through pixel centres, horizontal and
 vertical edges, constant edges, the extremes of C, the clamp limits, the
 screen corners and every grid phase) and prints a summary. Both stamp sizes
 are checked.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 469d9db. From then on, a change to ``rtl/`` needs
+a reason from a sign-off report, a review finding or a failing test, and the
+commit that makes it names that reason.

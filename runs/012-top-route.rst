@@ -129,3 +129,53 @@ whose pins changed (269), and hands the result to the fill stage.
    * - Router violations
      - 0
      - 0
+
+Port buffers, tile clocks and the SRAM grid
+-------------------------------------------
+
+A first whole sign-off of that top (not kept) failed two checks besides the
+pending ones::
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 912 ports meet logic with no buffer or pad between: cov_mask[0], ...
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 3.5233 % (at most 2), 24.7 mV at u_lists.u_bin_table.g_table[0].u_table.u_macro (174.408, 23.52)
+
+The ports that lead straight to tile pins had no buffer of the top's own.
+The tiles now stand 16 rows up, and those ports get buffers in the rows under
+them. With 4 rows the tap stage's row cut around the tiles left no rows
+there, the buffers went into the channels and the hub, and global routing
+failed with 287% demand at the foot of tile 4. With the buffers in place the
+east tiles' ``cov_ready`` missed by up to 21.6 ps, because the tree clocked
+those tiles 16 to 24 ps before the top's mean. A chain of buffers after each
+tile's clock gate now brings its registers onto that mean, and the tile keeps
+60 ps of its ``cov_ready`` budget in hand.
+
+The regfiles' M4 rails met only one or two of the top's M5 columns at 5.4 um.
+The M5 columns now stand at 1.35 um. The SRAM clock buffers take their feeds
+within 30 um first, since a far feed gave one a 360 ps slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without port buffers
+     - This run
+   * - Global route overflow, first pass (tracks)
+     - 201
+     - 144
+   * - Setup WNS at SS (ps), extracted
+     - +15.9
+     - +19.0
+   * - Hold WNS (ps), extracted, worst corner
+     - +13.2
+     - +13.6
+   * - Nets rerouted by the ECO
+     - 269
+     - 265
+   * - Router violations
+     - 0
+     - 0
+   * - Cells, SLVT share
+     - 52,391, 18.8%
+     - 54,170, 20.8%

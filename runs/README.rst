@@ -135,3 +135,11 @@ own area.
      - 0
      - 0
      - 2,137 um2, 64.6%
+   * - ``012-top-route``
+     - top GDS, own checks
+     - +19.0
+     - 0
+     - +13.6
+     - 144 tracks
+     - 0
+     - 47,865 um2 with tiles and SRAMs, 67% of the die
