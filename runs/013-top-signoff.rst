@@ -1,5 +1,5 @@
-Top, first whole sign-off
-=========================
+Top, whole sign-off passed
+==========================
 
 The tile was signed off again on the layout that the top uses (``signoff run
 signoff/ecr_tile.toml --record``), since its cov_ready budget had changed. It
@@ -34,9 +34,21 @@ given its whole sign-off with ``signoff run signoff/ecr_top.toml --record``.
            note: the deck ran on 156 of the die's 780 windows; --seed draws others
            note: 135880 markers lie in 14 rules that stock blocks break too, and are not judged
 
-When this record was written, the run's timing audits (clocks, constrained,
-exceptions, sdc), levels and record checks had not yet reported, after more
-than 45 minutes in the audits. The record is completed when they do.
+   PASS  clocks       16 of 16 items passed, 3760 s
+   PASS  constrained  19 of 19 items passed, 3760 s
+           note: timed by set_max_delay alone, with no port budget: apb_rst_n, core_rst_n
+   PASS  exceptions   3 of 3 items passed, 3761 s
+   PASS  sdc          21 of 21 items passed, 3761 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ecr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is signed off at +30.7 ps setup and +13.3 ps hold. The run took 63
+minutes, 48 of them in the timing audits of the clocks, constrained,
+exceptions and sdc checks. Because it ran with ``--record``, the record check
+wrote the top's figures to ``runs/signoff.csv`` and compared nothing. The
+next whole run compares them.
 
 The drop was read from the check's voltage files: 12.5 mV (1.79%) on VDD and
 11.8 mV (1.69%) on VSS, against the top's 2% share. Two whole runs before this
@@ -62,6 +74,18 @@ failed ``electrical`` (912 ports without a buffer of the top's own) and ``ir``
    * - DRC markers outside the stock classes
      - 0
      - 0
+   * - Setup and hold slack, worst mode and corner (ps)
+     - +30.7, +13.3
+     - 0
+   * - Clock skew and latency at the top's registers (ps)
+     - 42, 488
+     -
+   * - Power at the workload, tiles and SRAMs included (mW)
+     - 133.9
+     -
+   * - Mutants caught, all and control
+     - 96.7%, 95%
+     - 85%, 70%
 
 The project's own checks were run on the same layouts. ``make flat-timing``
 timed both levels flat from the run's netlists and parasitics: func +26.5 ps

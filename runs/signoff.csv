@@ -14,3 +14,19 @@ ecr_tile,setup_slack_ns,0.027555
 ecr_tile,synth_cells,11172
 ecr_tile,timed_endpoints,9854
 ecr_tile,wire_length_um,67570.2
+ecr_top,bench_pixel_tests_per_cycle,512
+ecr_top,bench_replay_latency_cycles,10
+ecr_top,bench_small_bin_pixel_tests_per_cycle,512
+ecr_top,cell_area_um2,7462.93
+ecr_top,core_area_um2,71151
+ecr_top,die_area_um2,71927.3
+ecr_top,excepted_endpoints,1168
+ecr_top,exceptions,18
+ecr_top,hold_slack_ns,0.013322
+ecr_top,max_delays_ns,0.909
+ecr_top,period_ns,0.909
+ecr_top,power_mw,133.93
+ecr_top,setup_slack_ns,0.03068
+ecr_top,synth_cells,30659
+ecr_top,timed_endpoints,41370
+ecr_top,wire_length_um,580215
