@@ -416,11 +416,11 @@ Results
 
 ``make tile`` and ``make top`` build each level through GDS.
 ``scripts/check_floorplan.py`` holds a placed DEF and the flow's
-routing-layer settings to this plan. Slack is sign-off's timer on the flow's
-own extraction, at the slow corner for setup and the worst corner for hold,
-with 5% derates and the locked uncertainty.
+routing-layer settings to this plan. Slack is the sign-off's, on extracted
+wires, at the slow corner for setup and the worst corner for hold, with 5%
+derates and the locked uncertainty.
 
-.. list-table:: Routed levels (run ``012-top-route``)
+.. list-table:: Routed levels (run ``013-top-signoff``)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -428,27 +428,31 @@ with 5% derates and the locked uncertainty.
      - Tile
      - Top
      - Note
-   * - Cells
-     - 13,837
-     - 52,391
+   * - Placed cells
+     - 13,852
+     - 54,083
      - taps and fill aside
    * - Utilization
-     - 66% of its core
-     - 67% of the die with tiles and SRAMs
-     - after fill
+     - 65.7% of its core
+     - 67.3% of its core with tiles and SRAMs
+     - sign-off's placement figure
    * - SLVT share
      - 10.8%
-     - 18.8%
+     - 20.8%
      - limit 35%
-   * - Setup WNS, TNS
-     - +28.4 ps, 0
-     - +15.9 ps, 0
+   * - Setup WNS
+     - +27.6 ps
+     - +30.7 ps
      -
    * - Hold WNS
-     - +12.7 ps
-     - +13.2 ps
+     - +10.5 ps
+     - +13.3 ps
      -
    * - Router violations
      - 0
      - 0
      -
+   * - Floorplan check
+     - pass
+     - fails only on the own-area utilization, 43.0% placed
+     - ``signoff/pending``

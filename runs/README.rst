@@ -143,3 +143,11 @@ own area.
      - 144 tracks
      - 0
      - 47,865 um2 with tiles and SRAMs, 67% of the die
+   * - ``013-top-signoff``
+     - both levels signed off
+     - +30.7
+     - 0
+     - +13.3
+     - 144 tracks
+     - 0
+     - 7,463 um2 of top cells, 67.3% with tiles and SRAMs
