@@ -96,3 +96,12 @@ summed drop of 0.84% on VDD and 1.00% on VSS at 1.25 times full load.
 ``make gated-flops`` counted 97.8% of the design's flops behind clock gates,
 ``make threshold-share`` 13.7% SLVT cells, and ``make scan-check-top``
 shifted a pattern through all 64 chains.
+
+After these runs the bench's latency run gained a stall-release check, which
+catches the tile's surviving mutant 108. ``--only bench,mutants`` on the tile
+and ``--only bench,coverage,mutants`` on the top passed with it. The whole
+runs above predate it. Three survivors remain. The tile's 106 keeps a
+register without reset at its start value, which the specification does not
+fix. The top's 104 starts a second snapshot one APB cycle early, and the top's
+5 changes a free-map group compare. For 104 and 106 no test is possible
+within the specification. For 5 no analysis has been made yet.
