@@ -11,6 +11,9 @@ TOP := $(BUILD)/ecr_top
 
 include tools/tools.mk
 
+# Hand-off and report targets, one file a topic
+include $(sort $(wildcard mk/*.mk))
+
 RTL := $(wildcard $(RTL_DIR)/*.sv)
 COMMON := $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl)) /opt/signoff/sdc.tcl
 
