@@ -11,9 +11,6 @@ TOP := $(BUILD)/ecr_top
 
 include tools/tools.mk
 
-# Hand-off and report targets, one file a topic
-include $(sort $(wildcard mk/*.mk))
-
 RTL := $(wildcard $(RTL_DIR)/*.sv)
 COMMON := $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl)) /opt/signoff/sdc.tcl
 
@@ -260,3 +257,6 @@ ci:
 # Shrink the routed top's picture for the README
 doc/images/ecr_top_final.png: $(TOP)/final.png
 	convert $< -resize 1400x $@
+
+# Hand-off and report targets, one file a topic
+include $(sort $(wildcard mk/*.mk))
