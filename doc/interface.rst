@@ -15,99 +15,210 @@ unchanged, until the transfer.
 Ports
 -----
 
+The clock column names the clock that an input is sampled on or an output is
+launched from. The reset value is what an output holds while its domain's
+synchronized reset is asserted. The budget is the delay outside the block that
+the block's timing allows in functional mode, counted from the mean clock
+arrival at the block's registers: input delay for an input, output delay for
+an output. In scan shift every port has 5 ns each way.
+
 .. list-table:: Ports of ``ecr_top``
    :header-rows: 1
-   :widths: 22 8 10 60
+   :widths: 22 6 10 11 8 43
 
    * - Port
      - Dir
-     - Edge
+     - Clock
+     - Reset value
+     - Budget
      - Function
    * - ``core_clk``
      - in
-     - north
+     -
+     -
+     -
      - Core clock, 1.1 GHz (0.909 ns) in functional mode, 100 MHz in scan shift
    * - ``core_rst_n``
      - in
-     - north
+     - none
+     -
+     -
      - Core reset, asserted low, asynchronous to ``core_clk``
-   * - ``prim_valid``, ``prim_ready``
-     - in, out
-     - north
+   * - ``prim_valid``
+     - in
+     - core
+     -
+     - 360 ps
+     - Primitive input handshake
+   * - ``prim_ready``
+     - out
+     - core
+     - 0
+     - 410 ps
      - Primitive input handshake
    * - ``prim_data[319:0]``
      - in
-     - north
+     - core
+     -
+     - 360 ps
      - Primitive word (see `Primitive word`_)
-   * - ``replay_valid``, ``replay_ready``
-     - in, out
-     - south
+   * - ``replay_valid``
+     - in
+     - core
+     -
+     - 410 ps
+     - Replay command handshake
+   * - ``replay_ready``
+     - out
+     - core
+     - 0
+     - 410 ps
      - Replay command handshake
    * - ``replay_bin[15:0]``
      - in
-     - south
+     - core
+     -
+     - 410 ps
      - Bin to replay: ``[6:0]`` bin column, ``[13:7]`` bin row, ``[15:14]`` zero
-   * - ``replay_done_valid``, ``replay_done_ready``
-     - out, in
-     - south
+   * - ``replay_done_valid``
+     - out
+     - core
+     - 0
+     - 410 ps
      - Completion handshake, one transfer for each replay command
+   * - ``replay_done_ready``
+     - in
+     - core
+     -
+     - 410 ps
+     - Completion handshake
    * - ``replay_done_bin[15:0]``
      - out
-     - south
+     - core
+     - not reset
+     - 410 ps
      - ``replay_bin`` of the completed command, as given
    * - ``replay_done_error``
      - out
-     - south
-     - 1 when the command named a bin that this slice does not hold
+     - core
+     - not reset
+     - 410 ps
+     - 1 when the command named a bin that this slice does not own, a bin
+       outside the grid, or nonzero ``replay_bin[15:14]``
    * - ``replay_binned``
      - out
-     - south
+     - core
+     - 1
+     - 410 ps
      - 1 when every accepted primitive has been appended to its bins
    * - ``replay_store_full``
      - out
-     - south
+     - core
+     - 0
+     - 410 ps
      - 1 while an append waits for free record slots
-   * - ``cov_valid[7:0]``, ``cov_ready[7:0]``
-     - out, in
-     - south
+   * - ``cov_valid[7:0]``
+     - out
+     - core
+     - 0
+     - 410 ps
+     - Coverage handshake, bit k for tile k
+   * - ``cov_ready[7:0]``
+     - in
+     - core
+     -
+     - 410 ps
      - Coverage handshake, bit k for tile k
    * - ``cov_mask[511:0]``
      - out
-     - south
+     - core
+     - not reset
+     - 410 ps
      - Coverage mask, ``[64k+63:64k]`` for tile k
    * - ``cov_tag[127:0]``
      - out
-     - south
+     - core
+     - not reset
+     - 410 ps
      - Primitive tag, ``[16k+15:16k]`` for tile k
    * - ``cov_pos[159:0]``
      - out
-     - south
+     - core
+     - not reset
+     - 410 ps
      - Stamp position, ``[20k+19:20k]`` for tile k
-   * - ``apb_clk``, ``apb_rst_n``
+   * - ``apb_clk``
      - in
-     - west
-     - APB clock (100 MHz) and reset, asserted low, asynchronous to
-       ``apb_clk`` and to ``core_clk``
+     -
+     -
+     -
+     - APB clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``apb_rst_n``
+     - in
+     - none
+     -
+     -
+     - APB reset, asserted low, asynchronous to both clocks
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
-     - west
+     - APB
+     -
+     - 5 ns
      - APB3 control
    * - ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
      - in
-     - west
+     - APB
+     -
+     - 5 ns
      - APB3 address and write data
-   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+   * - ``apb_prdata[31:0]``
      - out
-     - west
-     - APB3 read data, ready and error
+     - APB
+     - not reset
+     - 5 ns
+     - APB3 read data, loaded every ``apb_clk`` cycle, 0 outside a read
+   * - ``apb_pready``
+     - out
+     - APB
+     - 0
+     - 5 ns
+     - APB3 ready, 1 at all times once the APB reset has released
+   * - ``apb_pslverr``
+     - out
+     - APB
+     - not reset
+     - 5 ns
+     - APB3 error, loaded every ``apb_clk`` cycle, 0 outside an access
    * - ``scan_en``
      - in
-     - south
-     - Scan shift enable, 0 in functional mode
-   * - ``scan_in[63:0]``, ``scan_out[63:0]``
+     - none
+     -
+     -
+     - Scan shift enable, held at 0 in functional mode and 1 in scan shift
+   * - ``scan_in[62:0]``
+     - in
+     - core
+     -
+     - 360 ps
+     - Scan chain inputs (see `Scan`_)
+   * - ``scan_out[62:0]``
+     - out
+     - core
+     - any
+     - 410 ps
+     - Scan chain outputs
+   * - ``scan_in[63]``, ``scan_out[63]``
      - in, out
-     - south
-     - Scan chains (see `Scan`_)
+     - APB
+     - any
+     - 5 ns
+     - Scan chain of the APB flops
+
+The resets and ``scan_en`` have no budget. Each reset input may change at any
+time, and ``scan_en`` is constant in each mode. An output that is not reset
+holds whatever its register last loaded, which is unknown after power-up until
+its first transfer. A scan output follows the last flop of its chain, which
+has no function in functional mode.
 
 The stamp size (``STAMP_PIXELS``) was fixed at 64 pixels after trial
 synthesis, so a stamp is 8x8 pixels and ``cov_pos`` is 20 bits a tile.
@@ -221,9 +332,11 @@ never drops a bin that holds a covered pixel.
 
 ``prim_ready`` is high when the slice has room for a primitive. It is low
 while earlier primitives that are still being visited fill the writer's input
-stages, while ``CONTROL.binning`` is 0, and while the core is in reset or
-clearing its bin table (see `Resets`_). A primitive of one bin therefore
-follows another at one a cycle.
+stages, while ``CONTROL.binning`` is 0, and while the core is in reset, is
+clearing its bin table or has not yet taken its configuration (see
+`Resets`_). A primitive of one bin therefore follows another at one a cycle.
+``CONTROL.binning`` acts on acceptance alone, so every primitive accepted
+before it reads 0 in the core is still binned in full.
 
 ``replay_binned`` is high when no accepted primitive remains to be visited and
 no append is on its way into a list. It is low from the cycle after a
@@ -232,10 +345,16 @@ Before you replay a bin for the last time in a frame, wait for
 ``replay_binned`` after the frame's last primitive transfer. Earlier replays
 may run at any time, and are how you drain a full store.
 
-``replay_store_full`` is high while an append waits because fewer than two
-record slots are free. While it is high, binning makes no progress until
-replay frees slots, so you must replay bins that hold records, even before
-binning of the frame ends, and replay them again later.
+The record store has 1,024 slots. A record holds one slot from its append
+until a walk reads it. A bin's list also holds one slot, reserved for its next
+record, from the list's first append until the walk of the list reads its
+last record. An append needs two slots that nothing holds, so it waits while
+more than 1,022 slots are held. That allows at most 1,022 records in one bin,
+or 512 bins of one record each. ``replay_store_full`` is high while an append
+waits for slots in this way. While it is high, binning makes no progress
+until replay frees slots, so you must replay bins that hold records, even
+before binning of the frame ends, and replay them again later. Binning can
+resume while the walk of a long bin is still running.
 
 Record
 ------
@@ -249,9 +368,9 @@ For each edge the record keeps A and B as given and replaces C with
     C' = sat( A (4096 bx + 64) + B (4096 by + 64) + C + bias )
 
 which is E at the centre of the bin's first pixel plus the fill rule's bias,
-clamped. bias is 0 for a top or left
-edge and -1 otherwise. sat() clamps to the range from -2^32 to 2^32. Inside a
-bin the step from the first pixel centre is at most 128 x 31 (|A| + |B|), below
+clamped. bias is 0 for a top or left edge and -1 otherwise. sat() clamps to
+the range from -2^32 to 2^32. Inside a bin the step from the first pixel
+centre is at most 128 x 31 times the sum of the magnitudes of A and B, below
 2^32, so the clamp never changes the sign of E + bias at a pixel centre, and
 a pixel is inside exactly when C' + 128 A i + 128 B j >= 0 at offset (i, j).
 
@@ -315,10 +434,21 @@ Every stamp in the box is emitted, including stamps whose mask is 0.
 The pixel at column c and row r of a stamp at stamp column s and stamp row t of
 bin (bx, by) is screen pixel (32 bx + 8 s + c, 32 by + 8 t + r).
 
-Tiles are chosen round robin among the enabled tiles that can take a record.
+Each tile has a buffer of two records ahead of its stamp pipeline. A record
+takes a buffer entry when it is sent, and frees it when its last stamp enters
+the pipeline, a few stamps before that stamp reaches the port. The entry can
+be given a new record from the second edge after it is freed. A tile can
+take a record while it has a free entry and its bit in ``TILE_ENABLE`` is 1.
+Of the tiles that can take a record, a record goes to the first one after the
+tile that took the last record, in index order from 0 to 7 and round again.
+After a core reset the first record goes to the first such tile from tile 0.
 Within one tile, records come out in the order they were sent and stamps in
-stepping order. Between tiles there is no order. When ``TILE_ENABLE`` is 0,
-replay stops sending records until a tile is enabled again.
+stepping order. Between tiles there is no order.
+
+``TILE_ENABLE`` acts on each record as it is sent. A tile whose bit is
+cleared finishes the records that it already holds. While no tile can take a
+record, replay sends nothing, and a command whose bin is empty or in error
+still completes once the commands ahead of it have completed.
 
 After the last stamp of a command's records has been taken on its coverage
 port, the slice returns the command on the completion port, with
@@ -328,11 +458,14 @@ A command whose bin is not owned, not in the grid, or has
 ``replay_bin[15:14]`` nonzero completes with ``replay_done_error`` set and no
 coverage.
 
-``replay_ready`` is low while ``CONTROL.replay`` is 0, while the command queue
-is full, and while the core is in reset or clearing its bin table. The queue
-holds four commands that have not started, and at most 32 commands are
-between their transfer and their completion. When ``replay_done_ready`` stays
-low, replay stops once 32 commands await completion.
+``replay_ready`` is low while ``CONTROL.replay`` is 0, while four commands
+wait in the queue for their take, while 32 commands are between their
+transfer and their completion, and while the core is in reset, is clearing
+its bin table or has not yet taken its configuration. When
+``replay_done_ready`` stays low, replay therefore stops accepting once 32
+commands await completion. ``CONTROL.replay`` acts on acceptance alone, so
+every command accepted before it reads 0 in the core is still replayed and
+completed.
 
 Performance
 -----------
@@ -353,7 +486,7 @@ Ordering and collisions
 
 .. list-table:: Requests that meet on one resource
    :header-rows: 1
-   :widths: 35 65
+   :widths: 32 68
 
    * - Case
      - Outcome
@@ -363,24 +496,69 @@ Ordering and collisions
        the primitives transferred before that edge is in that replay or an
        earlier one of its bin. A record of a primitive that is still being
        visited goes into that replay or a later one. That order is free.
+   * - Appends to a bin whose walk is running
+     - The take empties the bin at once. A record appended after the take
+       starts a new list and goes to a later replay of the bin, never to the
+       walk that is running.
    * - Two replays of one bin
      - The first returns every record that it finds, and the second only
        records appended after the first took the bin. Back to back, with no
        append to the bin between them, the second completes with no coverage.
-   * - Record reads and appends on one record store bank
-     - The read goes first and the append waits a cycle. Nothing else is seen.
    * - Record order within a bin
      - Append order, which is primitive transfer order.
+   * - Records of several commands
+     - Records are sent in command order, and within a tile they come out in
+       the order sent. Coverage of consecutive commands can interleave across
+       tiles, so collect it by ``cov_pos``.
    * - Completions
-     - Command order.
+     - Command order. An error or empty command completes in its turn.
+   * - Takes and appends in one bin table bank
+     - The take goes first and the append follows in a later cycle. Nothing
+       else is seen at the ports.
+   * - Record reads and appends on one record store bank
+     - The read goes first and the append waits a cycle. Nothing else is seen.
+   * - Slots freed by a walk and slots taken by appends
+     - A freed slot can go to an append from the cycle after its free. No
+       slot is ever held by two lists, so no record is lost or replayed twice.
+       Binning waits only under the rule of `Binning`_.
+   * - Several tiles that can take a record
+     - The round-robin rule of `Replay`_.
+   * - Bin table clear and traffic
+     - The clear runs before either ready rises after a core reset, so no
+       append or take meets it.
+   * - ``GRID``, ``CONTROL`` or ``TILE_ENABLE`` written during traffic
+     - See `Registers`_. Only ``GRID`` needs the slice to be quiet.
+   * - A register write while a configuration transfer is on its way
+     - The new set is sent once the transfer on its way has landed. The core
+       takes each set whole and ends with the last one written. A set
+       overwritten before it was sent never reaches the core.
+   * - An APB read and a change in the core
+     - The read returns the value that the register held in the cycle before
+       the access's last cycle (see `Registers`_). ``STATUS`` bits follow the
+       core through synchronizers, up to three ``apb_clk`` cycles late.
+   * - A ``SNAPSHOT`` write while a snapshot is pending
+     - One more snapshot is taken after the pending one completes. Further
+       writes before it starts merge into it. ``STATUS[1]`` stays 1 until
+       the last one completes.
+   * - Counter events and a snapshot
+     - All eight counters are copied at one ``core_clk`` edge. Every event
+       at a ``core_clk`` edge before the edge at which the ``SNAPSHOT`` write
+       completes is in the copy. Later events may be in this copy or the
+       next one.
+   * - A reset of one domain during traffic
+     - See `Resets`_.
 
 Registers
 ---------
 
 APB3 reads and writes take two ``apb_clk`` cycles and never stall after reset.
-``apb_paddr[1:0]`` is ignored. A read of an address that is not listed or of
-``SNAPSHOT``, and a write to an address that is not listed or not writable,
-sets ``apb_pslverr``, reads 0 and changes nothing.
+A write takes effect at the edge at which it completes. A read returns the
+value that the register held in the cycle before the access's last cycle,
+which is the setup phase of an access that does not wait. A read that follows
+a write therefore sees the written value. ``apb_paddr[1:0]`` is ignored. A read
+of an address that is not listed or of ``SNAPSHOT``, and a write to an
+address that is not listed or not writable, sets ``apb_pslverr``, reads 0 and
+changes nothing.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -414,7 +592,7 @@ sets ``apb_pslverr``, reads 0 and changes nothing.
    * - 0x010
      - ``STATUS``
      - RO
-     - 0x0
+     - 0x1
      - ``[0]`` configuration transfer pending, ``[1]`` snapshot pending,
        ``[2]`` core ready (out of reset, bin table clear, configuration held)
    * - 0x014
@@ -466,14 +644,23 @@ sets ``apb_pslverr``, reads 0 and changes nothing.
 
 Configuration registers are copied to the core as one set after each write.
 The copy lands within 12 ``core_clk`` cycles plus 4 ``apb_clk`` cycles, and
-``STATUS[0]`` is 1 until it has landed. A primitive or replay command uses the
-configuration held by the core at its transfer. Change ``GRID`` only while no
-primitive is being binned and no replay is in flight, since records are
-placed and found by the grid in force.
+``STATUS[0]`` reads 0 only once it has landed. After an APB reset ``STATUS``
+reads 0x1 until the reset values have landed in the core, and bit 2 shows
+the core's state at any time.
+
+The core uses the set that it holds at each step, not the set of the
+transfer that started the work. ``CONTROL`` acts on acceptance at the ports,
+and ``TILE_ENABLE`` on each record as it is sent, so both may change at any
+time. ``GRID`` acts on every bin that the writer visits and on every take.
+Change it only while ``replay_binned`` is 1 and no command is between its
+transfer and its completion. Otherwise one primitive's records can be placed
+by two grids, and a take can look for a bin by another grid than the one
+that placed its records.
 
 The counters count in the core and wrap at 2^32. Reading a counter register
-returns the value copied at the last ``SNAPSHOT`` write that has completed
-(``STATUS[1]`` back to 0). Counters and their copies clear at a core reset.
+returns the value of the last snapshot that has completed (``STATUS[1]``
+back to 0). Counters and their copies clear at a core reset. After a core
+reset ``TABLE_ACCESSES`` counts the 128 cycles of the clear.
 
 Resets
 ------
@@ -499,7 +686,9 @@ for at least 4 ``apb_clk`` cycles.
    * - Configuration registers
      - Keep their values. The core takes them again before it accepts a
        transfer.
-     - Return to reset values, which the core then takes as after a write
+     - Return to reset values, which the core then takes as after a write.
+       In mid-traffic the grid changes under the traffic, as after a
+       ``GRID`` write at that moment.
    * - Outputs of the other domain
      - ``apb_pready`` and reads go on. ``STATUS[2]`` reads 0.
      - ``prim_ready``, ``replay_ready`` and coverage go on
@@ -516,15 +705,21 @@ then discarded with the rest of the traffic. From the sixth edge on,
 0.
 After ``core_rst_n`` rises, the slice clears its bin table for 128 cycles and
 takes the configuration. Only then do ``prim_ready`` and ``replay_ready``
-rise, and no transfer is accepted before. ``replay_binned`` is 1 and
-``replay_store_full`` is 0 from the sixth edge of the reset on.
+rise, and no transfer is accepted before. With the APB domain out of reset
+they rise within 140 ``core_clk`` cycles plus 4 ``apb_clk`` cycles after
+``core_rst_n`` rises, and never within the first 128 edges.
+``replay_binned`` is 1 and ``replay_store_full`` is 0 from the sixth edge of
+the reset on.
 
 ``STATUS[2]`` reads 0 from 5 ``apb_clk`` cycles after ``core_rst_n`` falls,
 and counter reads return 0 from then on until the next snapshot.
 
-After ``apb_rst_n`` rises, ``apb_pready`` stays low until the synchronized
-reset has released (2 to 3 ``apb_clk`` cycles). A transfer that starts in that
-time waits and then completes normally.
+After ``apb_rst_n`` falls, ``apb_pready`` is 0 from the fourth ``apb_clk``
+edge on. An access that completes before then completes normally, and the
+reset may then undo its write. After ``apb_rst_n`` rises, ``apb_pready``
+stays low until the synchronized reset has released (2 to 3 ``apb_clk``
+cycles). An access that is waiting then, or that starts in that time, waits
+and then completes normally, and its write lands after the reset.
 
 Scan
 ----
@@ -533,5 +728,106 @@ Scan
 ``scan_in[62:48]`` feed fifteen chains of the top's ``core_clk`` flops and
 ``scan_in[63]`` one chain of its ``apb_clk`` flops. Each chain holds at most
 700 flops of one clock. With ``scan_en`` high every clock gate is open and
-each chain shifts one bit a cycle. The chains' order and length are given in
-the hand-off views.
+each chain shifts one bit a cycle. The chains' order, length and inversion
+are given in the chain order files that *Integration notes*, section *Scan
+chains*, describes.
+
+Evaluator tile
+--------------
+
+``ecr_tile`` is hardened once and placed eight times. Its ports are wired
+inside ``ecr_top`` and are not seen at the block's edge, but the tile is
+signed off on its own against these budgets. Every port is on the tile's
+clock ``clk``, which is ``core_clk`` through the tile's clock gate at the
+top. Budgets count from the mean clock arrival at the tile's registers, as
+for the top, and are 5 ns each way in scan shift.
+
+.. list-table:: Ports of ``ecr_tile``
+   :header-rows: 1
+   :widths: 24 6 11 11 48
+
+   * - Port
+     - Dir
+     - Reset value
+     - Budget
+     - Function
+   * - ``clk``
+     - in
+     -
+     -
+     - Gated core clock
+   * - ``rst_n``
+     - in
+     -
+     - 150 ps
+     - Synchronous reset, asserted low, from a register beside the tile's
+       clock gate
+   * - ``rec_valid``
+     - in
+     -
+     - 300 ps
+     - 1 for one cycle for each record sent to the tile
+   * - ``rec_record[255:0]``
+     - in
+     -
+     - 300 ps
+     - The record (see `Record`_)
+   * - ``rec_bin[15:0]``
+     - in
+     -
+     - 300 ps
+     - ``replay_bin`` of the record's command
+   * - ``rec_credit``
+     - out
+     - 0
+     - 500 ps
+     - 1 for one cycle when a record buffer entry is freed
+   * - ``rec_retired``
+     - out
+     - 0
+     - 500 ps
+     - 1 for one cycle when the last stamp of a record has transferred on
+       the coverage port
+   * - ``busy``
+     - out
+     - 0
+     - 500 ps
+     - 1 while the tile holds a record or a stamp, or owes a credit or
+       retire pulse
+   * - ``cov_valid``, ``cov_ready``
+     - out, in
+     - 0
+     - 410 ps, 470 ps
+     - Coverage handshake, wired to ``cov_valid[k]`` and ``cov_ready[k]``
+   * - ``cov_mask[63:0]``, ``cov_tag[15:0]``, ``cov_pos[19:0]``
+     - out
+     - not reset
+     - 410 ps
+     - Coverage payload, wired to the top's ports of tile k
+   * - ``scan_en``
+     - in
+     -
+     -
+     - Scan shift enable
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - in, out
+     - any
+     - 360 ps, 410 ps
+     - Scan chains, wired to the top's chains 6k to 6k+5
+
+The tile has no ready on its record input. The top sends a record only to a
+tile with a free buffer entry, counted with two credits after reset and one
+more for each ``rec_credit`` pulse. A record is captured at the edge at which
+``rec_valid`` is 1. The tile reads neither the next pointer (bits 255 to 246)
+nor the low seven bits of each C', which never reach the sign of a pixel
+value. On an idle tile with ``cov_ready`` high, the first stamp of a record
+is on ``cov_valid`` four edges after its capture, and the tile moves from one
+record to the next without a gap in its stamps.
+
+The top keeps the tile's clock running while ``busy`` is 1, while a record is
+on its way to the tile, and while the tile's reset is asserted, so every
+pulse that the tile owes is delivered and every flop sees its reset. The
+``cov_ready`` budget is 60 ps tighter than the top's 410 ps, and the
+coverage and scan ports keep 40 ps of hold in hand, because these nets are
+wired straight to the top's pins and the top's clock can reach a far tile up
+to 35 ps away from its own registers' mean arrival.
