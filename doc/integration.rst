@@ -1,156 +1,349 @@
 Integration notes
 =================
 
-``ecr_top`` is one raster slice's coverage recorder, delivered as a hardened
-block with eight ``ecr_tile`` partitions inside. This page says what you must
-provide at its edges and how the neighbouring units must drive it. Port
-functions, registers and the reset timing are fixed in *Coverage recorder
-interface*.
+``ecr_top`` is the coverage recorder of one raster slice, delivered as a
+hardened block with eight ``ecr_tile`` partitions and twelve SRAMs inside.
+Each of the GPU's four raster slices carries one instance, between the
+binning front end to the north and fragment distribution to the south. This
+page tells you what the block needs at its edges: its outline and pins, its
+supply, clocks and resets, port budgets, scan chains and SRAMs, and where the
+hand-off falls short. The port protocols, the register map and the reset
+behaviour are specified in *Coverage recorder interface*.
+
+Two rules of that specification reach beyond the block. Fragment
+distribution must replay bins that hold records while ``replay_store_full``
+is 1, even before the frame's binning has ended, or binning never finishes.
+It must also keep ``replay_done_ready`` high, or replay stops once 32
+commands await completion.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 5:1 with its long side east to west. The eight
+tiles stand in a row along the south edge, four on each side of the hub, and
+a strip above them carries the top's east-west wires. The outline is being
+reworked to the specification's die area of at most 61,150 um2 at 5:1, so
+every size of the outline stands in the table below, and no other part of
+this page depends on them. Coordinates count from the die's lower left
+corner.
+
+.. list-table:: Outline sizes (``flow/common/outline.tcl`` and the routed top)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Size (um)
+     - Note
+   * - Die
+     - 599.994 x 119.880 (71,927 um2)
+     - 5:1, core inset by 0.54 on each side
+   * - Specification's die area
+     - at most 61,150 um2 at 5:1 (552.9 x 110.6)
+     - not met by the current outline
+   * - Tile outline
+     - 37.368 x 93.150
+     - one hardened layout, placed upright 8 times
+   * - Tiles 0 to 3, lower left x
+     - 0.576, 41.952, 83.280, 124.656
+     - all at y = 4.860
+   * - Tiles 4 to 7, lower left x
+     - 438.000, 479.376, 520.752, 562.128
+     - all at y = 4.860
+   * - Channels between tiles and beside the hub
+     - 4.0
+     - the specification's limit is 10
+   * - Hub
+     - 267.970 wide, from x = 166.012
+     - record store, bin table, writer, dispatcher
+   * - Strip
+     - y = 98.010 to 119.340
+     - east-west wires of the top
+   * - North pins
+     - x = 166.428 to 433.548
+     - over the hub, on M5
+   * - West pins
+     - y = 98.010 to 119.340
+     - beside the strip, on M4
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Ports
+     - Where
+   * - North
+     - ``prim_valid``, ``prim_ready``, ``prim_data[319:0]``, ``core_clk``,
+       ``core_rst_n``
+     - over the hub, evenly spaced in that order, ``core_clk`` and
+       ``core_rst_n`` at the east end
+   * - South
+     - ``cov_valid[k]``, ``cov_ready[k]``, ``cov_mask``, ``cov_tag`` and
+       ``cov_pos`` bits of tile k, ``scan_in`` and ``scan_out`` 6k to 6k+5
+     - under tile k
+   * - South
+     - ``replay_*``, ``scan_en``, ``scan_in`` and ``scan_out`` 48 to 63
+     - under the hub
+   * - West
+     - ``apb_*``, ``apb_clk`` and ``apb_rst_n`` included
+     - beside the strip
+   * - Top face
+     - ``VDD``, ``VSS``
+     - M9 straps over the whole die
+
+The east edge has no pins. Every signal pin lies on the die boundary. Every
+port has a buffer of the block's own next to its pin, and every output is
+driven from a flop, except ``replay_binned``, which is the AND of two flops.
+
+Supply and bumps
+----------------
+
+The block takes VDD and VSS only from the chip's bump array over its whole
+area. The bumps stand at 50 um pitch in a checkerboard of VDD and VSS, at
+x = 25 + 50 i and y = 25 + 50 j from the block's origin, with VDD where i + j
+is even (the bump at (25, 25) is VDD). The block's drop was measured with
+each rail fed only at its bumps, through a 16 um pad over the M9 straps, so
+the chip's array must line up with the block in this way. If it cannot, the
+drop must be measured again with the chip's positions.
+
+.. list-table:: Supply layers of the block
+   :header-rows: 1
+   :widths: 10 14 20 56
+
+   * - Layer
+     - Direction
+     - Straps
+     - Use
+   * - M9
+     - north-south
+     - 2.0 um, one VDD and one VSS strap in every 6.25 um
+     - The block's supply pins. Each bump pad lands on the straps of its
+       rail under it.
+   * - M8
+     - east-west
+     - 2.0 um, one VDD and one VSS strap in every 6.25 um
+     - Mesh between the bumps
+   * - M7
+     - north-south
+     - 0.544 um, pairs at 10.8 um
+     - Feeds the tiles' M6 supply pins and the top's own grid
+
+The block uses every layer from M1 to M9, so route nothing of the chip over
+it. The specification's limit is 3% static drop on each rail at 1.25 times
+full-load power, which is 2.4% at full load. The block's share is 0.4% inside
+a tile and 2.0% at the top, measured from the bumps, so the drop in the bump
+supply itself belongs to the chip. The figures are in *Floorplan*, section
+*Power grid*.
+
+The block has one supply, no power domains and no retention, and it needs
+no power sequencing. A tile's clock stops at the top while the tile holds no
+record, and an SRAM is enabled only in a cycle that reads or writes it.
 
 Clocks and resets
 -----------------
 
 .. list-table:: Clock and reset inputs
    :header-rows: 1
-   :widths: 18 14 68
+   :widths: 15 12 73
 
    * - Port
      - Edge
      - What you must provide
    * - ``core_clk``
      - north
-     - 1.1 GHz in functional mode and 100 MHz in scan shift. The block's
-       trunk starts at the hub, so route the clock to the pin at the middle
-       of the north edge.
+     - 1.1 GHz (0.909 ns) in functional mode and 100 MHz in scan shift. The
+       tree starts at this pin over the hub and runs along the strip to both
+       ends.
+   * - ``apb_clk``
+     - west
+     - 100 MHz in both modes, asynchronous to ``core_clk``
    * - ``core_rst_n``
      - north
      - Asserted low, asynchronous. Hold it low for at least 8 ``core_clk``
        cycles with the clock running.
-   * - ``apb_clk``
-     - west
-     - 100 MHz, asynchronous to ``core_clk``. It must run during a reset of
-       either domain, because both handshakes restart on both clocks.
    * - ``apb_rst_n``
      - west
      - Asserted low, asynchronous. Hold it low for at least 4 ``apb_clk``
        cycles with the clock running.
 
+The two clocks have no relation. Every signal that crosses between them
+passes a toggle handshake with held data or a two-flop synchronizer, and the
+constraints bound each crossing path to one ``core_clk`` period, so you need
+no timing between the clocks at the chip level. In scan shift the two clocks
+may come from one source or from two, because no chain holds flops of both.
+
 Every flop resets synchronously, and each reset input reaches only a
-two-flop synchronizer in its own domain. A reset therefore takes effect only
-while its clock runs. Never stop a clock during reset.
+two-flop synchronizer in its own domain. A reset therefore acts only while
+its clock runs. Never stop a clock during a reset, and keep ``apb_clk``
+running during a core reset too, because both ends of each handshake restart
+on both clocks. At power-on, assert both resets while both clocks run, and
+release them in either order. After ``core_rst_n`` rises the block clears its
+bin table for 128 cycles and takes its configuration, and only then do
+``prim_ready`` and ``replay_ready`` rise.
 
-At power-on, assert both resets while both clocks run, and release them in
-either order. After ``core_rst_n`` rises, the block clears its bin table
-(128 cycles) and takes the configuration from the registers. ``STATUS[2]``
-then reads 1, and ``prim_ready`` and ``replay_ready`` rise. After
-``apb_rst_n`` rises, ``apb_pready`` stays low for 2 to 3 ``apb_clk`` cycles,
-and an access started in that time waits and then completes.
+You may reset either domain alone. A core reset discards every primitive,
+record, command and stamp in flight, empties every bin and clears the
+counters. The registers keep their values, and the core takes them again
+before it accepts a transfer. A transfer at one of the first five
+``core_clk`` edges after ``core_rst_n`` falls may be accepted and is then
+discarded. An APB reset returns the registers to their reset values, which
+the core then takes as after a write. Traffic goes on, but the grid changes
+under it, so reset the APB domain alone only while the slice is idle or uses
+the reset grid. *Coverage recorder interface*, section *Resets*, gives the
+exact windows.
 
-You may reset either domain alone. A core reset discards all traffic and
-every bin, and the core then takes the current register values again. An APB
-reset returns the registers to their reset values, which the core then takes,
-and leaves traffic and the counter copies alone. The full table is in the
-interface page.
+Port budgets
+------------
 
-Configuration
--------------
+The budgets below are the delays outside the block that its timing allows.
+They count from the mean clock arrival at the block's registers, with a
+BUFx2 cell driving each input and 4 fF on each output. In scan shift every
+port has half of the 10 ns period each way.
 
-Program ``GRID``, ``CONTROL`` and ``TILE_ENABLE`` before the first primitive
-of a frame, and wait for ``STATUS[0]`` to read 0 before you rely on the new
-set. Change ``GRID`` only while ``replay_binned`` is 1 and no replay command
-is outstanding, because records are placed and found by the grid in force. Each
-of the four slices gets its own ``GRID.phase_x`` and ``GRID.phase_y``.
-
-To read the counters, write ``SNAPSHOT``, wait until ``STATUS[1]`` reads 0,
-and then read the counter registers. They hold the values of that snapshot
-until the next one completes or the core is reset.
-
-Fragment distribution
----------------------
-
-Fragment distribution drives the replay command port and takes the coverage
-ports and the completion port, all on the south edge. It must follow these
-rules.
-
-.. list-table:: Rules for fragment distribution
+.. list-table:: Port budgets by mode
    :header-rows: 1
-   :widths: 25 75
+   :widths: 34 10 20 18 18
 
-   * - Signal
-     - Rule
-   * - ``replay_binned``
-     - Before the last replay of a bin in a frame, wait until
-       ``replay_binned`` reads 1 after the frame's last primitive transfer.
-       A replay issued earlier returns the records appended so far, and
-       each record of a primitive still being binned goes to that replay or
-       the next one of its bin.
-   * - ``replay_store_full``
-     - While it is 1, binning has stopped for want of record slots. Replay
-       bins that hold records, even before binning of the frame has ended,
-       and replay those bins again later. If you wait for ``replay_binned``
-       instead, the block never finishes binning.
-   * - ``replay_done_*``
-     - Each command completes once, in command order, after its last stamp
-       has been taken on the coverage ports. Keep ``replay_done_ready`` high,
-       or replay stops once 32 commands await completion.
-   * - ``cov_ready[k]``
-     - Each tile has its own port under it. Holding one tile's ready low
-       stalls only that tile, and records go to the other enabled tiles.
+   * - Ports
+     - Clock
+     - Functional, in
+     - Functional, out
+     - Scan shift
+   * - ``prim_valid``, ``prim_data``, and ``prim_ready``
+     - core
+     - 360 ps
+     - 410 ps
+     - 5 ns
+   * - ``replay_*``
+     - core
+     - 410 ps
+     - 410 ps
+     - 5 ns
+   * - ``cov_*``
+     - core
+     - 410 ps
+     - 410 ps
+     - 5 ns
+   * - ``apb_*``
+     - APB
+     - 5 ns
+     - 5 ns
+     - 5 ns
+   * - ``scan_in`` and ``scan_out`` 0 to 62
+     - core
+     - 360 ps
+     - 410 ps
+     - 5 ns
+   * - ``scan_in[63]``, ``scan_out[63]``
+     - APB
+     - 5 ns
+     - 5 ns
+     - 5 ns
 
-A bin's coverage is complete when its command completes. Coverage of
-different tiles arrives in no fixed order, so collect it by ``cov_pos``.
+``scan_en`` is constant in each mode and is not timed. The reset inputs have
+no budget at the pin, because each is bounded inside the block to reach its
+synchronizer within one ``core_clk`` period, and no hold is checked on them.
 
-Pins and boundary timing
-------------------------
+Scan chains
+-----------
 
-Every output is driven from a flop, except ``replay_binned``, which is the
-AND of two flops. Constrain the neighbouring units to these budgets.
+The block has full scan in 64 chains, each of one clock and at most 700
+flops, so no chain needs a lockup latch. To shift, drive ``scan_en`` high
+and both clocks at 100 MHz. ``scan_en`` opens every clock gate through its
+test pin, so no gate needs a test mode of its own. Hold ``scan_en`` low in
+functional mode.
 
-.. list-table:: Pin edges and budgets in functional mode
+.. list-table:: Chains
    :header-rows: 1
-   :widths: 32 12 56
+   :widths: 28 12 20 40
 
-   * - Interface
-     - Edge
-     - Budget inside the block
-   * - Primitive input
-     - north
-     - 360 ps input delay. ``prim_ready`` takes 410 ps output delay.
-   * - Replay command, completion, ``replay_binned``, ``replay_store_full``
-     - south, under the hub
-     - 410 ps each way
-   * - Coverage, one port a tile
-     - south, under each tile
-     - 410 ps each way
-   * - APB
-     - west
-     - 5 ns each way
-   * - Scan
-     - south
-     - 5 ns each way in scan shift
+   * - Chains
+     - Clock
+     - Flops each
+     - Ports
+   * - 6 in each tile, 48 in all
+     - core
+     - 370 (chains 0, 1, 3, 4) and 371 (chains 2, 5)
+     - ``scan_in`` and ``scan_out`` 6k to 6k+5 for tile k
+   * - 15 of the top
+     - core
+     - 476 (11 chains) and 477 (chains 51, 55, 59, 62)
+     - ``scan_in`` and ``scan_out`` 48 to 62
+   * - 1 of the top
+     - APB
+     - 360
+     - ``scan_in[63]``, ``scan_out[63]``
 
-Scan
-----
+That is 25,280 flops, 2,222 in each tile and 7,504 in the top. The chains
+are stitched by place after global placement, so their order comes from the
+layout. The place stage of each level writes its order file with
+``flow/common/scan_chains.tcl``, as ``build/ecr_tile/scan_chains.txt`` and
+``build/ecr_top/scan_chains.txt``. Each chain has a header line with its
+index, input port, output port, clock, length and inversion parity, followed
+by its flops by instance name from input to output. The tile's file holds
+for all eight tiles, and at the top chain j of tile k runs from
+``scan_in[6k+j]`` to ``scan_out[6k+j]``. The scan flops have only an
+inverting output, so a chain of parity 1 returns its data inverted. No chain
+ends on the first stage of a synchronizer.
 
-The block has 64 scan chains. Chains 0 to 47 are the six chains of each
-tile, chains 48 to 62 hold the top's ``core_clk`` flops and chain 63 its
-``apb_clk`` flops. Each chain holds at most 700 flops of one clock. Drive
-``scan_en`` high and both clocks at 100 MHz to shift. ``scan_en`` opens every
-clock gate through its test pin, so no gate needs a test mode of its own.
-Hold ``scan_en`` low in functional mode. The chain order and lengths are in
-the hand-off views, since the chains are stitched in layout.
+``make scan-check-top`` shifts a pattern through all 64 chains of the routed
+netlists, tiles included, in a zero-delay simulation of 517 cycles, and
+passes. No test patterns come with the block, and no capture mode is timed
+apart from the functional mode.
 
-Power
+SRAMs
 -----
 
-The block takes VDD and VSS only from the bump array over its whole area (50
-um pitch, VDD and VSS alternating). Its top level straps M8 and M9 to the
-bumps, so keep the chip's own wires off M8 and M9 over the block. The block's
-IR drop is measured from the bumps, so the drop of the bump supply itself
-falls to the chip.
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 22 10 34 14 20
 
-The block needs no power sequencing and no help to save power. It has no
-power domains or retention. A tile's clock stops at the top when the tile
-holds no record, and an SRAM is enabled only in a cycle that reads or writes
-it. With replay idle, binning runs with every tile clock stopped and no
-record store reads.
+   * - Macro
+     - Count
+     - Use
+     - Power for IR
+     - Simulation model
+   * - ``fakeram_256x128``
+     - 8
+     - Record store, four banks of a low and a high half
+     - 4.5 mW each
+     - ``sim/fakeram_256x128.sv``
+   * - ``fakeregfile_128x64``
+     - 4
+     - Bin table, one a bank
+     - 2.5 mW each
+     - ``sim/fakeregfile_128x64.sv``
+
+Both macros are the kit's abstract views, a LEF and one typical Liberty at
+0.7 V and 25 C, with no layout. The block's GDS therefore holds them as empty
+cells of these names, and the chip's stream must supply their layout. Timing
+at the slow and fast corners uses the typical view with 10% of variation
+instead of 5%, and the power figures are the specification's, counted on
+every instance at full load (46 mW in all). Every figure that rests on these
+macros is an estimate. Simulate the block with the project's models named in
+the table. The kit's RAM model ORs write data into the old word and drives
+unknowns while ``ce_in`` is low, and its regfile model has one port and no
+write mask, unlike its LEF.
+
+Limits of the hand-off
+----------------------
+
+The outline misses the specification's die area. The die is 71,927 um2
+against at most 61,150 um2, because the top's own area was widened after the
+global route overflowed along the strip at 552 x 110 um. The same cause
+leaves the top's own area filled to 39.9% by its synthesized cells and SRAMs
+against the outline rule's 52%, which the sign-off configuration lists as
+pending. The outline is being reworked, and the table in `Outline and
+pins`_ will change with it.
+
+Every figure that rests on the SRAM views is an estimate, as `SRAMs`_ says,
+and the GDS holds no SRAM layout.
+
+At release, this paragraph gives the sign-off state of the delivered
+databases and every check that was not run on them.
+
+Views
+-----
+
+The views that come with the block, and the make targets that build them,
+are listed below.
