@@ -322,18 +322,113 @@ The block has full scan in 64 chains (six a tile, fifteen for the top's
 700 flops of one clock, so no chain needs a lockup latch. In ``shift`` the
 clock gates' test pins are driven by ``scan_en``, so every gate is open.
 
-Every register with an enable sits behind a clock gate, so at least 95% of
-flops are gated. Only synchronizers, reset synchronizers and a few control
-flops are not. The free map's bits are set and cleared one by one, so they
-share no enable that synthesis could gate. They sit in 64 groups of 16 slots
-behind explicit gates, each open in reset and in a cycle in which a free or a
-refill names one of its slots. Each tile's clock passes a gate at the top beside the tile. Its
-enable is a flop next to the gate on the ungated branch, because an enable
-near the root sees the full insertion delay. The enable is 1 while the tile's
-reset is asserted, while a record is on its way to the tile and while the tile
-is busy, and it is 1 in time for the tile's input register at e5. The gate is
-open during reset so that the tile's synchronously reset flops see clock
-edges, and every tile output is known after reset.
+Synthesis puts registers that share an enable behind a clock gate. The free
+map's bits are set and cleared one by one, so they share no enable that
+synthesis could gate. They sit in 64 groups of 16 slots behind explicit
+gates, each open in reset and in a cycle in which a free or a refill names
+one of its slots. Each tile's clock passes a gate at the top beside the tile.
+Its enable is a flop next to the gate on the ungated branch, because an
+enable near the root sees the full insertion delay. The enable is 1 while the
+tile's reset is asserted, while a record is on its way to the tile and while
+the tile is busy, and it is 1 in time for the tile's input register at e5.
+The gate is open during reset so that the tile's synchronously reset flops
+see clock edges, and every tile output is known after reset.
+
+``make gated-flops`` on the routed netlists of run ``013-top-signoff`` counts
+24,733 of 25,280 flops behind clock gates (97.8%), against the
+specification's 95%. A tile's flops are gated at the top, and 2,208 of its
+2,222 also inside the tile. The top's own flops reach 6,957 of 7,504
+(92.7%). The table sorts the top's 547 ungated flops by class, from their
+instance names in the same netlist. A clock gate latches its enable while the
+clock is low, so an enable that settles before an edge gates that edge, as a
+register's load enable does. None of the changes in the table therefore adds
+a cycle of latency or changes what the ports show. Each gate's enable must
+still settle ahead of the gate's own clock, which arrives earlier than the
+flops' clock.
+
+.. list-table:: Flops of the top outside clock gates
+   :header-rows: 1
+   :widths: 22 7 30 41
+
+   * - Class
+     - Flops
+     - Why ungated
+     - Gate without latency, and the change in RTL
+   * - Counters of ``PRIMITIVES`` to ``RECORDS_READ``
+     - 192
+     - Synthesis gated the other two counters but not these six, although
+       each has one enable. Its report gives no cause.
+     - Yes. One explicit gate a counter in ``ecr_counters``, enabled by its
+       event pulse or the reset, as for the free map.
+   * - Queue, credit and slot counts and pointers
+     - 125
+     - Each is rewritten every cycle as itself plus and minus its events, so
+       it has no enable
+     - Yes. Load each group only on its events, behind one gate a group (a
+       tile's credit and sent-record counts share one). Leave the pipeline
+       hold out of these enables, because it arrives late from the record
+       store. The 20 flops of the command counts take the replay port's
+       handshakes, so their enable starts at a port with a 410 ps budget.
+   * - Completion flags of the 32 command slots
+     - 64
+     - Each flag has an enable of its own, a set of one bit
+     - Yes. One gate for all 64, enabled by any event that sets or clears a
+       flag, with each flag's own select kept as data. The enable also takes
+       ``replay_valid``.
+   * - APB read data and error
+     - 33
+     - Loaded every cycle, so that they return to 0 after a read
+     - Yes. Enable by ``apb_psel`` or a nonzero output. The saving at
+       100 MHz is small.
+   * - Grid widths of the writer and the dispatcher
+     - 24
+     - Recomputed every cycle from the held grid
+     - Yes. Compute them in ``ecr_config_core`` from the held grid when the
+       core takes a set, behind that set's gate. They then change at the same
+       edge as the grid, not one cycle later, which no port shows while
+       ``GRID`` changes only on a quiet slice. The dispatcher's width equals
+       the writer's, so one copy would save 8 flops.
+   * - Bin table clear
+     - 9
+     - A set too small for synthesis
+     - Yes. One gate enabled by the clear or the reset.
+   * - Configuration flags and other small sets
+     - 8
+     - Sets too small for synthesis. Six are configuration bits whose
+       neighbours are gated.
+     - Yes for the six. One explicit gate for the core's whole
+       configuration set, enabled when the core takes a set, and one for the
+       APB configuration registers, enabled by a configuration write. The
+       writer's two flags are not worth a gate.
+   * - Pipeline valid bits
+     - 30
+     - Loaded whenever their stage moves
+     - No. The enable would be open in every busy cycle.
+   * - Ready, status and event pulse registers
+     - 23
+     - Loaded every cycle
+     - No. A gate a flop costs more than it saves.
+   * - Handshake state of the crossings
+     - 7
+     - Sets of one or two bits
+     - No, for the same reason.
+   * - Synchronizers of the crossings
+     - 12
+     - Must sample every cycle
+     - No.
+   * - Reset synchronizers and the tiles' reset copies
+     - 12
+     - Must see clock edges while the reset is asserted
+     - No.
+   * - Tile clock gate enables
+     - 8
+     - Drive the tiles' gates from the ungated branch
+     - No.
+
+The counters alone would raise the top's own share to 95.3%. Every change
+marked yes would gate 453 more flops, 98.7% of the top's own and 99.6% of
+the design's. These shares are arithmetic on the counts above, not results of
+a build.
 
 SRAM wrappers
 ~~~~~~~~~~~~~
