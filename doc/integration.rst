@@ -92,7 +92,7 @@ corner.
      - M9 straps over the whole die
 
 The east edge has no pins. Every signal pin lies on the die boundary. Every
-port has a buffer of the block's own next to its pin, and every output is
+port has a buffer of the block's own near its pin, and every output is
 driven from a flop, except ``replay_binned``, which is the AND of two flops.
 
 Supply and bumps
