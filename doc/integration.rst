@@ -5,10 +5,9 @@ Integration notes
 hardened block with eight ``ecr_tile`` partitions and twelve SRAMs inside.
 Each of the GPU's four raster slices carries one instance, between the
 binning front end to the north and fragment distribution to the south. This
-page tells you what the block needs at its edges: its outline and pins, its
-supply, clocks and resets, port budgets, scan chains and SRAMs, and where the
-hand-off falls short. The port protocols, the register map and the reset
-behaviour are specified in *Coverage recorder interface*.
+page tells you what the block needs at its edges and where the hand-off
+falls short. The port protocols, the register map and the reset behaviour
+are specified in *Coverage recorder interface*.
 
 Two rules of that specification reach beyond the block. Fragment
 distribution must replay bins that hold records while ``replay_store_full``
@@ -328,13 +327,12 @@ write mask, unlike its LEF.
 Limits of the hand-off
 ----------------------
 
-The outline misses the specification's die area. The die is 71,927 um2
-against at most 61,150 um2, because the top's own area was widened after the
-global route overflowed along the strip at 552 x 110 um. The same cause
-leaves the top's own area filled to 39.9% by its synthesized cells and SRAMs
-against the outline rule's 52%, which the sign-off configuration lists as
-pending. The outline is being reworked, and the table in `Outline and
-pins`_ will change with it.
+The die in `Outline and pins`_ misses the specification's die area, because
+the top's own area was widened after the global route overflowed along the
+strip at the specification's size. The same cause leaves the top's own area
+filled to 39.9% by its synthesized cells and SRAMs against the outline
+rule's 52%, which the sign-off configuration lists as pending. The outline
+is being reworked.
 
 Every figure that rests on the SRAM views is an estimate, as `SRAMs`_ says,
 and the GDS holds no SRAM layout.
