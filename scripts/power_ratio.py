@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Idle and binning power against full load
+# Power of the full-load, idle and binning runs
 
 import argparse
 import bisect
@@ -22,6 +22,16 @@ TILES = 8
 DUT = "ecr_tb.dut"
 RECORD_SRAMS = 8
 TABLE_SRAMS = 4
+RECORD_MACROS = [f"u_lists.u_record_store.g_bank[{bank}].{half}.u_macro" for bank in range(4) for half in ("u_low", "u_high")]
+TABLE_MACROS = [f"u_lists.u_bin_table.g_table[{table}].u_table.u_macro" for table in range(TABLE_SRAMS)]
+RECORD_MASTER = "fakeram_256x128"
+TABLE_MASTER = "fakeregfile_128x64"
+MONITOR = os.path.join(ROOT, "tb", "ecr_power_monitor.sv")
+CHECKED = ("idle", "binning")
+
+# Files of the power run whose state the summary records
+RUN_FILES = ["tb", "sim", "scripts/power_ratio.py", "scripts/power_report.tcl", "tools/simulate.sh",
+             "tools/power_simulation.f"]
 
 # Window of each run, as the bench prints it
 WINDOWS = {
@@ -41,6 +51,23 @@ module power_dump;
 endmodule
 
 bind ecr_tb power_dump u_power_dump ();
+
+// Connections of the power run's monitor
+module power_harness;
+    ecr_power_monitor u_monitor (
+        .stretch            (ecr_tb.stretch_open),
+        .record_clock       ({{{record_clock}}}),
+        .record_enable      ({{{record_enable}}}),
+        .record_write       ({{{record_write}}}),
+        .table_read_clock   ({{{table_read_clock}}}),
+        .table_read_enable  ({{{table_read_enable}}}),
+        .table_write_clock  ({{{table_write_clock}}}),
+        .table_write_enable ({{{table_write_enable}}}),
+        .tile_clock         ({{{tile_clock}}})
+    );
+endmodule
+
+bind ecr_tb power_harness u_power_harness ();
 """
 
 
@@ -116,12 +143,28 @@ def dump_calls(tile_netlist, top_netlist):
         references += [f"{instance(f'g_tile[{tile}].u_tile', flat)}.{name}" for name in tile_nets]
     for index in range(0, len(references), 200):
         calls.append(f"        $dumpvars(0, {', '.join(references[index:index + 200])});")
-    for bank in range(RECORD_SRAMS // 2):
-        for half in ("u_low", "u_high"):
-            calls.append(f"        $dumpvars(1, {instance(f'u_lists.u_record_store.g_bank[{bank}].{half}.u_macro', flat)});")
-    for table in range(TABLE_SRAMS):
-        calls.append(f"        $dumpvars(1, {instance(f'u_lists.u_bin_table.g_table[{table}].u_table.u_macro', flat)});")
+    for macro in RECORD_MACROS + TABLE_MACROS:
+        calls.append(f"        $dumpvars(1, {instance(macro, flat)});")
     return "\n".join(calls)
+
+
+def monitor_connections(flat):
+    """Return the monitor's port connections, bit k of each vector from macro or tile k."""
+
+    def vector(names, pin):
+        return ", ".join(f"{instance(name, flat)}.{pin}" for name in reversed(names))
+
+    tiles = [f"g_tile[{tile}].u_tile" for tile in range(TILES)]
+    return {
+        "record_clock": vector(RECORD_MACROS, "clk"),
+        "record_enable": vector(RECORD_MACROS, "ce_in"),
+        "record_write": vector(RECORD_MACROS, "we_in"),
+        "table_read_clock": vector(TABLE_MACROS, "rclk"),
+        "table_read_enable": vector(TABLE_MACROS, "ren_in"),
+        "table_write_clock": vector(TABLE_MACROS, "wclk"),
+        "table_write_enable": vector(TABLE_MACROS, "wen_in"),
+        "tile_clock": vector(tiles, "clk"),
+    }
 
 
 def cell_models(folder):
@@ -160,7 +203,7 @@ def source_files(tile_netlist, top_netlist):
             files.append(top_netlist)
         else:
             files.append(os.path.join(ROOT, path))
-    bench = [os.path.join(ROOT, "tb", "ecr_tb_pkg.sv"), os.path.join(ROOT, "tb", "ecr_tb.sv")]
+    bench = [os.path.join(ROOT, "tb", "ecr_tb_pkg.sv"), os.path.join(ROOT, "tb", "ecr_tb.sv"), MONITOR]
     return models + files + bench
 
 
@@ -172,7 +215,8 @@ def simulate(test, work, simulate_command, options_file, tile_netlist, top_netli
     log = os.path.join(folder, "simulation.log")
     dump = os.path.join(folder, "power_dump.sv")
     with open(dump, "w") as handle:
-        handle.write(DUMP_MODULE.format(vcd=vcd, scopes=dump_calls(tile_netlist, top_netlist)))
+        handle.write(DUMP_MODULE.format(vcd=vcd, scopes=dump_calls(tile_netlist, top_netlist),
+                                        **monitor_connections(top_netlist is not None)))
 
     # List the dump module first, since its timescale holds for the files after it
     file_list = os.path.join(folder, "files.f")
@@ -189,8 +233,11 @@ def simulate(test, work, simulate_command, options_file, tile_netlist, top_netli
         fail(f"{test}: the simulator left no log ({log})")
     with open(log, errors="replace") as handle:
         text = handle.read()
+    for line in text.splitlines():
+        if line.startswith("POWER ") or ("POWER" in line and "rror" in line):
+            say(f"{test}: {line.strip()}")
     if status != 0 or "BENCH PASS" not in text:
-        fail(f"{test}: the bench did not pass (exit {status}, log {log})")
+        fail(f"{test}: the bench or its monitor did not pass (exit {status}, log {log})")
     if not os.path.exists(vcd):
         fail(f"{test}: no activity dump ({vcd})")
     return log, vcd
@@ -367,47 +414,132 @@ def write_table(activity, prefix, path, skip=None):
     return count
 
 
-def scope_signals(activity, pattern):
-    """Return the names of the bits whose full name matches a pattern."""
-    expression = re.compile(pattern)
-    return sorted(name for name in activity.bits if expression.fullmatch(name))
+def rising_edges(activity, clock):
+    """Return the times of a clock's rising edges inside the window."""
+    values, times = bit_values(activity, clock)
+    return [times[index] for index in range(1, len(values))
+            if values[index - 1] == "0" and values[index] == "1" and times[index] > activity.start]
 
 
-def never_high(activity, name):
-    """True when a bit is 0 over the whole window."""
-    values, _ = bit_values(activity, name)
-    return all(value == "0" for value in values)
+def value_before(activity, name, time):
+    """Return a bit's value just before a time step.
+
+    The dump holds each step's settled values, so a signal that a flop drives
+    at a clock edge shows its new value at that edge's time."""
+    values, times = bit_values(activity, name)
+    return values[bisect.bisect_left(times, time) - 1]
 
 
-def reads_at_edges(activity, clock, enable, write):
-    """Count rising clock edges in the window at which enable is 1 and write is 0.
+def sram_activity(activity):
+    """Count core clock edges, SRAM accesses at their clock edges and tile clock edges in the window.
 
-    A signal is sampled as it was before the edge's time step, since the dump
-    holds each step's settled values."""
-    clock_values, clock_times = bit_values(activity, clock)
-    sampled = {}
-    for role, name in (("enable", enable), ("write", write)):
-        values, times = bit_values(activity, name)
-        sampled[role] = (values, times)
+    An enable that is unknown at an edge counts as set."""
+    counts = {"cycles": 0, "record": {}, "table": {}, "tile_edges": {}}
+    needed = [f"{DUT}.core_clk"]
+    needed += [f"{DUT}.{macro}.{pin}" for macro in RECORD_MACROS for pin in ("clk", "ce_in", "we_in")]
+    needed += [f"{DUT}.{macro}.{pin}" for macro in TABLE_MACROS for pin in ("rclk", "ren_in", "wclk", "wen_in")]
+    needed += [f"{DUT}.g_tile[{tile}].u_tile.clk" for tile in range(TILES)]
+    missing = [name for name in needed if name not in activity.bits]
+    if missing:
+        fail(f"the dump has no {', '.join(missing[:4])}{' and more' if len(missing) > 4 else ''}")
+    counts["cycles"] = len(rising_edges(activity, f"{DUT}.core_clk"))
 
-    def before(role, time):
-        values, times = sampled[role]
-        return values[bisect.bisect_left(times, time) - 1]
+    # Count record store accesses and reads
+    for macro in RECORD_MACROS:
+        name = f"{DUT}.{macro}"
+        accesses = reads = 0
+        for time in rising_edges(activity, name + ".clk"):
+            if value_before(activity, name + ".ce_in", time) != "0":
+                accesses += 1
+                if value_before(activity, name + ".we_in", time) != "1":
+                    reads += 1
+        counts["record"][macro] = {"accesses": accesses, "reads": reads}
 
-    reads = 0
-    for index in range(1, len(clock_values)):
-        time = clock_times[index]
-        if clock_values[index - 1] == "0" and clock_values[index] == "1" and time > activity.start:
-            if before("enable", time) == "1" and before("write", time) != "1":
-                reads += 1
-    return reads
+    # Count bin table reads and writes, and the cycles with either
+    for macro in TABLE_MACROS:
+        name = f"{DUT}.{macro}"
+        reads = {time for time in rising_edges(activity, name + ".rclk")
+                 if value_before(activity, name + ".ren_in", time) != "0"}
+        writes = {time for time in rising_edges(activity, name + ".wclk")
+                  if value_before(activity, name + ".wen_in", time) != "0"}
+        counts["table"][macro] = {"reads": len(reads), "writes": len(writes), "active": len(reads | writes)}
+
+    # Count the edges that reach each tile
+    for tile in range(TILES):
+        counts["tile_edges"][tile] = len(rising_edges(activity, f"{DUT}.g_tile[{tile}].u_tile.clk"))
+    return counts
+
+
+def sram_power(counts, ratings):
+    """Return the estimated SRAM power in mW: each macro's rating times its share of active cycles."""
+    if counts["cycles"] <= 0:
+        fail("no core clock edge in the window")
+    record = ratings[RECORD_MASTER] * sum(item["accesses"] for item in counts["record"].values()) / counts["cycles"]
+    table = ratings[TABLE_MASTER] * sum(item["active"] for item in counts["table"].values()) / counts["cycles"]
+    return {"record_store_mw": record, "bin_table_mw": table, "sram_mw": record + table}
+
+
+def sram_ratings(limits):
+    """Return the specification's power of an active SRAM of each master, in mW, from the top's limits."""
+    with open(limits, "rb") as handle:
+        ratings = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+    if RECORD_MASTER not in ratings or TABLE_MASTER not in ratings:
+        fail(f"{limits} gives no [power] macro_mw for {RECORD_MASTER} and {TABLE_MASTER}")
+    return {name: float(ratings[name]) for name in (RECORD_MASTER, TABLE_MASTER)}
+
+
+def read_monitor(test, text):
+    """Return the counts that the run's monitor printed over its stretch, or None where it printed none."""
+    pattern = (r"^POWER (\w+) record_accesses (\d+) record_reads (\d+) table_accesses (\d+) "
+               r"tile_clock_edges (\d+)\s*$")
+    found = [match for match in re.findall(pattern, text, re.M) if match[0] == test]
+    if len(found) > 1:
+        fail(f"{test}: the monitor reported {len(found)} stretches, not one")
+    if not found:
+        return None
+    keys = ("record_accesses", "record_reads", "table_accesses", "tile_clock_edges")
+    counts = dict(zip(keys, (int(value) for value in found[0][1:])))
+    counts["passed"] = bool(re.search(rf"^POWER {test} check passed", text, re.M))
+    return counts
+
+
+def check_monitor(test, monitor):
+    """Return the misses of a run whose conditions the monitor judges."""
+    if test not in CHECKED:
+        return []
+    if monitor is None:
+        return [f"{test}: the monitor printed no counts for the stretch"]
+    misses = []
+    if test == "idle" and (monitor["record_accesses"] or monitor["table_accesses"]):
+        misses.append(f"idle: {monitor['record_accesses']} record store and {monitor['table_accesses']} bin table "
+                      f"accesses in the stretch")
+    if test == "binning" and (monitor["record_reads"] or monitor["tile_clock_edges"]):
+        misses.append(f"binning: {monitor['record_reads']} record reads and {monitor['tile_clock_edges']} tile clock "
+                      f"edges in the stretch")
+    if not misses and not monitor["passed"]:
+        misses.append(f"{test}: the monitor printed no passed check")
+    return misses
+
+
+def compare_counts(test, monitor, counts):
+    """Return a miss where the dump's counts over the window differ from the monitor's over the stretch."""
+    if monitor is None:
+        return []
+    dumped = {
+        "record_accesses": sum(item["accesses"] for item in counts["record"].values()),
+        "record_reads": sum(item["reads"] for item in counts["record"].values()),
+        "table_accesses": sum(item["reads"] + item["writes"] for item in counts["table"].values()),
+        "tile_clock_edges": sum(counts["tile_edges"].values()),
+    }
+    differ = [f"{key} {monitor[key]} against {value}" for key, value in dumped.items() if monitor[key] != value]
+    if differ:
+        return [f"{test}: the monitor and the dump disagree: {', '.join(differ)}"]
+    return []
 
 
 def check_activity(test, activity):
-    """Check the run's own conditions from the activity, and return the misses."""
+    """Check that both resets stay released over the window, and return the misses."""
     misses = []
-
-    # Hold the window after both resets
     for reset in ("core_rst_n", "apb_rst_n"):
         name = f"{DUT}.{reset}"
         if name not in activity.bits:
@@ -416,38 +548,50 @@ def check_activity(test, activity):
         toggles, high_time, _, _ = activity.bits[name]
         if toggles or high_time != activity.end - activity.start:
             misses.append(f"{test}: {reset} is not released over the whole window")
-
-    record_enables = scope_signals(activity, re.escape(DUT) + r"\..*\.u_record_store\..*\.u_macro\.ce_in")
-    table_enables = scope_signals(activity, re.escape(DUT) + r"\..*\.u_bin_table\..*\.u_macro\.(ren_in|wen_in)")
-    tile_clocks = scope_signals(activity, re.escape(DUT) + r"\.g_tile\[\d+\]\.u_tile\.clk")
-    if len(record_enables) != RECORD_SRAMS or len(table_enables) != 2 * TABLE_SRAMS:
-        misses.append(f"{test}: found {len(record_enables)} record store and {len(table_enables)} bin table "
-                      f"enables, not {RECORD_SRAMS} and {2 * TABLE_SRAMS}")
-        return misses
-    if len(tile_clocks) != TILES:
-        misses.append(f"{test}: found {len(tile_clocks)} tile clocks, not {TILES}")
-        return misses
-
-    # Keep every SRAM disabled while idle
-    if test == "idle":
-        for name in record_enables + table_enables:
-            if not never_high(activity, name):
-                misses.append(f"idle: {name[len(DUT) + 1:]} is enabled in the window")
-        say(f"idle: {len(record_enables) + len(table_enables)} SRAM enables checked")
-
-    # Read no record and stop every tile clock while binning
-    if test == "binning":
-        for name in record_enables:
-            macro = name[:-len(".ce_in")]
-            reads = reads_at_edges(activity, macro + ".clk", name, macro + ".we_in")
-            if reads:
-                misses.append(f"binning: {reads} reads of {macro[len(DUT) + 1:]} in the window")
-        for name in tile_clocks:
-            toggles = activity.bits[name][0]
-            if toggles:
-                misses.append(f"binning: {name[len(DUT) + 1:]} toggles {toggles} times in the window")
-        say(f"binning: reads of {len(record_enables)} record SRAMs and {len(tile_clocks)} tile clocks checked")
     return misses
+
+
+def git_text(*arguments):
+    """Return the output of a git command in the checkout, or None where git fails."""
+    result = subprocess.run(["git", *arguments], cwd=ROOT, capture_output=True, text=True)
+    return result.stdout.rstrip("\n") if result.returncode == 0 else None
+
+
+def run_commit():
+    """Return the checkout's commit and the power run's files that differ from it."""
+    commit = git_text("rev-parse", "--short=7", "HEAD")
+    changed = git_text("status", "--porcelain", "--", *RUN_FILES)
+    if commit is None or changed is None:
+        fail("git cannot name the checkout's commit")
+    return {"commit": commit, "changed": [line[3:] for line in changed.splitlines()]}
+
+
+def layout_sources(folders):
+    """Compare the sources that the layout stages recorded with the checkout.
+
+    Each stage writes the hashes of its inputs into a .inputs file beside its
+    database. Return the project files among them, those whose content differs
+    from the checkout, and the last commit that changed any of them."""
+    recorded = {}
+    for folder in folders:
+        paths = sorted(glob.glob(os.path.join(folder, "*.inputs")))
+        if not paths:
+            fail(f"no stage inputs in {folder}")
+        for path in paths:
+            with open(path) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if len(fields) == 2 and re.fullmatch(r"[0-9a-f]{64}", fields[0]):
+                        name = fields[1]
+                        if not os.path.isabs(name) and not name.startswith("build/"):
+                            recorded.setdefault(name, set()).add(fields[0])
+    if not recorded:
+        fail(f"no project sources recorded in the stages of {', '.join(folders)}")
+    current = fingerprint([os.path.join(ROOT, name) for name in recorded if os.path.isfile(os.path.join(ROOT, name))])
+    differ = sorted(name for name, hashes in recorded.items()
+                    if current.get(os.path.join(ROOT, name)) not in hashes or len(hashes) > 1)
+    commit = git_text("log", "-1", "--format=%h", "--abbrev=7", "--", *sorted(recorded))
+    return {"files": len(recorded), "differ": differ, "commit": commit}
 
 
 def run_power(work, label, design, tables, instances=None, openroad="openroad"):
@@ -508,8 +652,27 @@ def check_annotation(name, figures, log):
     return misses
 
 
+def table_text(summary):
+    """Return the summary as a reStructuredText table of the three runs."""
+    names = {"workload": "Full load", "idle": "Idle", "binning": "Binning only"}
+    rows = []
+    for test in TESTS:
+        run = summary["runs"][test]
+        ratio = f"{100 * run['ratio']:.1f}% (at most {100 * BOUNDS[test]:.0f}%)" if "ratio" in run else "reference"
+        rows.append([names[test], f"{run['window_cycles']:,}", f"{sum(run['tiles_mw']):.2f}", f"{run['top_own_mw']:.2f}",
+                     f"{run['standard_cell_mw']:.2f}", ratio, f"{run['sram']['record_store_mw']:.2f}",
+                     f"{run['sram']['bin_table_mw']:.2f}", f"{run['standard_cell_mw'] + run['sram']['sram_mw']:.1f}"])
+    header = ["Run", "Cycles", "Tiles (mW)", "Top cells (mW)", "Standard cells (mW)", "Against full load",
+              "Record store (mW)", "Bin table (mW)", "Total (mW)"]
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return "\n".join(lines) + "\n"
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Standard-cell power of the idle and binning runs against full load")
+    parser = argparse.ArgumentParser(description="Power of the full-load, idle and binning runs on the routed netlists")
     parser.add_argument("--level", choices=("tile", "top"), default="tile")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "power"))
     parser.add_argument("--simulate", default=os.path.join(ROOT, "tools", "simulate.sh"))
@@ -523,6 +686,8 @@ def main():
     parser.add_argument("--top-spef", default=None, help="parasitics of the top; without them wires are estimated")
     parser.add_argument("--tile-lef", default=os.path.join(ROOT, "build", "ecr_tile", "views", "ecr_tile.lef"))
     parser.add_argument("--tile-liberty", default=os.path.join(ROOT, "build", "ecr_tile", "views", "ecr_tile_TT.lib"))
+    parser.add_argument("--layout-stages", nargs="*", default=[],
+                        help="build folders of the levels, whose stage inputs name the layout's sources")
     parser.add_argument("--reuse-dumps", action="store_true", help="take the dumps of an earlier run in the work folder")
     parser.add_argument("--jobs", type=int, default=3, help="OpenROAD sessions at once, one thread each")
     parser.add_argument("--openroad", default="openroad")
@@ -531,21 +696,30 @@ def main():
     # Refuse missing inputs before any run
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    needed = [args.tile_netlist, args.tile_spef]
+    needed = [args.tile_netlist, args.tile_spef, args.limits, MONITOR]
     if args.level == "top":
         needed += [args.top_netlist, args.top_def, args.tile_lef, args.tile_liberty]
         needed += [args.top_spef] if args.top_spef else []
     if not args.reuse_dumps:
-        needed += [args.simulate, args.simulator_options, args.limits]
+        needed += [args.simulate, args.simulator_options]
     for path in needed:
         if not os.path.isfile(path):
             fail(f"missing input {path}")
     inputs = fingerprint(needed)
+    ratings = sram_ratings(args.limits)
+    commit = run_commit()
+    say(f"checkout at {commit['commit']}" + (f", with changes in {', '.join(commit['changed'])}" if commit["changed"] else ""))
+    layout = layout_sources(args.layout_stages) if args.layout_stages else None
+    if layout:
+        say(f"layout: {layout['files']} recorded sources, last changed at {layout['commit']}"
+            + (f", {len(layout['differ'])} differ from the checkout" if layout["differ"] else ", all as in the checkout"))
 
     # Simulate and measure each run, then write one table a tile and one of
-    # the top's own nets, keeping only the windows in memory
+    # the top's own nets, keeping only the windows and counts in memory
     windows = {}
     tables = {}
+    counts = {}
+    monitors = {}
     misses = []
     for test in TESTS:
         folder = os.path.join(work, test)
@@ -558,11 +732,20 @@ def main():
             log, vcd = simulate(test, work, args.simulate, args.simulator_options, os.path.abspath(args.tile_netlist),
                                 os.path.abspath(args.top_netlist) if args.level == "top" else None,
                                 core_period(args.limits))
+        with open(log, errors="replace") as handle:
+            monitors[test] = read_monitor(test, handle.read())
+        misses += check_monitor(test, monitors[test])
         start, end = read_window(test, log)
         say(f"{test}: window {start / 1000:.1f} to {end / 1000:.1f} ns")
         activity = read_vcd(vcd, start, end)
         say(f"{test}: {len(activity.bits)} bits over {activity.length_ns():.1f} ns")
         misses += check_activity(test, activity)
+        counts[test] = sram_activity(activity)
+        misses += compare_counts(test, monitors[test], counts[test])
+        say(f"{test}: {counts[test]['cycles']} core clock edges, "
+            f"{sum(item['accesses'] for item in counts[test]['record'].values())} record store accesses, "
+            f"{sum(item['active'] for item in counts[test]['table'].values())} bin table access cycles, "
+            f"{sum(counts[test]['tile_edges'].values())} tile clock edges in the window")
         windows[test] = (start, end)
         for tile in range(TILES):
             path = os.path.join(folder, f"tile{tile}.tsv")
@@ -601,16 +784,22 @@ def main():
                 results[name] = values
                 misses += check_annotation(name, values, log)
 
-    # Add up the standard-cell power of each run
-    summary = {"level": args.level, "runs": {}, "bounds": BOUNDS}
+    # Add up the standard cells of each run, and estimate its SRAM power
+    wires = "estimated from placement" if args.level == "top" and not args.top_spef else "extracted"
+    summary = {"level": args.level, "corner": "TT", "wires": wires, "bounds": BOUNDS, "sram_ratings_mw": ratings,
+               "checkout": commit, "layout": layout, "runs": {}}
     for test in TESTS:
         tiles_mw = [results[f"{test}.tile{tile}"]["standard_cell_mw"] for tile in range(tile_count)]
         top_mw = results[f"{test}.top"]["standard_cell_mw"] if args.level == "top" else 0.0
         summary["runs"][test] = {
             "window_ns": [windows[test][0] / 1000, windows[test][1] / 1000],
+            "window_cycles": counts[test]["cycles"],
             "tiles_mw": tiles_mw,
             "top_own_mw": top_mw,
             "standard_cell_mw": sum(tiles_mw) + top_mw,
+            "sram": sram_power(counts[test], ratings),
+            "sram_counts": counts[test],
+            "monitor": monitors[test],
         }
     misses += judge(summary["runs"])
     misses += [f"{path} changed during the run" for path in changed_inputs(inputs)]
@@ -618,17 +807,21 @@ def main():
     summary["misses"] = misses
     with open(os.path.join(work, f"power_ratio.{args.level}.json"), "w") as handle:
         json.dump(summary, handle, indent=2)
+    if args.level == "top":
+        with open(os.path.join(work, "power_table.rst"), "w") as handle:
+            handle.write(table_text(summary))
 
     # Report the figures, then the verdict
-    wires = "estimated wires" if args.level == "top" and not args.top_spef else "extracted parasitics"
-    say(f"level {args.level}, typical corner, {wires}")
+    say(f"level {args.level}, typical corner, {wires} wires, SRAMs at {ratings[RECORD_MASTER]} mW a {RECORD_MASTER} "
+        f"and {ratings[TABLE_MASTER]} mW a {TABLE_MASTER} times their share of active cycles")
     for test in TESTS:
         run = summary["runs"][test]
         line = f"{test}: {run['standard_cell_mw']:.4f} mW standard cells"
         if args.level == "top":
             line += f" (tiles {sum(run['tiles_mw']):.4f}, top {run['top_own_mw']:.4f})"
+        line += f", SRAMs {run['sram']['sram_mw']:.4f} mW estimated"
         if "ratio" in run:
-            line += f", {100 * run['ratio']:.2f}% of full load (at most {100 * BOUNDS[test]:.0f}%)"
+            line += f", standard cells {100 * run['ratio']:.2f}% of full load (at most {100 * BOUNDS[test]:.0f}%)"
         say(line)
     for miss in misses:
         say(f"miss: {miss}")

@@ -48,37 +48,143 @@ def test_table_names_bits_from_the_scope(tmp_path):
     assert float(rows["value[0]"][1]) == pytest.approx(0.3)
 
 
-@pytest.mark.parametrize("test", ["idle", "binning"])
-def test_quiet_run_passes(test):
-    assert power_ratio.check_activity(test, activity("power_quiet.vcd")) == []
+def record(counts, bank, half):
+    return counts["record"][f"u_lists.u_record_store.g_bank[{bank}].{half}.u_macro"]
 
 
-def test_record_read_fails_binning():
-    misses = power_ratio.check_activity("binning", activity("power_binning_read.vcd"))
-    assert len(misses) == 1
-    assert "1 reads of u_lists.u_record_store.g_bank[2].u_high.u_macro" in misses[0]
+def table(counts, index):
+    return counts["table"][f"u_lists.u_bin_table.g_table[{index}].u_table.u_macro"]
 
 
-def test_record_write_passes_binning_and_fails_idle():
-    write = activity("power_binning_write.vcd")
-    assert power_ratio.check_activity("binning", write) == []
-    misses = power_ratio.check_activity("idle", write)
-    assert misses == ["idle: u_lists.u_record_store.g_bank[1].u_low.u_macro.ce_in is enabled in the window"]
+RATINGS = {"fakeram_256x128": 4.5, "fakeregfile_128x64": 2.5}
 
 
-def test_running_tile_clock_fails_binning():
-    misses = power_ratio.check_activity("binning", activity("power_binning_tile_clock.vcd"))
-    assert misses == ["binning: g_tile[3].u_tile.clk toggles 2 times in the window"]
+def test_quiet_window_counts_no_access():
+    quiet = activity("power_quiet.vcd")
+    counts = power_ratio.sram_activity(quiet)
+    assert counts["cycles"] == 5
+    assert all(item == {"accesses": 0, "reads": 0} for item in counts["record"].values())
+    assert all(item["active"] == 0 for item in counts["table"].values())
+    assert sum(counts["tile_edges"].values()) == 0
+    assert power_ratio.sram_power(counts, RATINGS)["sram_mw"] == 0
+    assert power_ratio.check_activity("idle", quiet) == []
 
 
-def test_table_write_fails_idle():
-    misses = power_ratio.check_activity("idle", activity("power_idle_table_write.vcd"))
-    assert misses == ["idle: u_lists.u_bin_table.g_table[2].u_table.u_macro.wen_in is enabled in the window"]
+def test_record_read_is_counted():
+    counts = power_ratio.sram_activity(activity("power_binning_read.vcd"))
+    assert record(counts, 2, "u_high") == {"accesses": 1, "reads": 1}
+    assert sum(item["accesses"] for item in counts["record"].values()) == 1
+
+
+def test_record_write_is_an_access_and_no_read():
+    counts = power_ratio.sram_activity(activity("power_binning_write.vcd"))
+    assert record(counts, 1, "u_low") == {"accesses": 1, "reads": 0}
+    assert power_ratio.sram_power(counts, RATINGS)["record_store_mw"] == pytest.approx(4.5 / 5)
+
+
+def test_table_write_is_an_active_cycle():
+    counts = power_ratio.sram_activity(activity("power_idle_table_write.vcd"))
+    assert table(counts, 2) == {"reads": 0, "writes": 1, "active": 1}
+    assert power_ratio.sram_power(counts, RATINGS)["bin_table_mw"] == pytest.approx(2.5 / 5)
+
+
+def test_running_tile_clock_is_counted():
+    counts = power_ratio.sram_activity(activity("power_binning_tile_clock.vcd"))
+    assert counts["tile_edges"][3] == 1
 
 
 def test_reset_in_the_window_fails():
     misses = power_ratio.check_activity("idle", activity("power_reset_in_window.vcd"))
     assert misses == ["idle: core_rst_n is not released over the whole window"]
+
+
+def test_dump_without_sram_pins_fails():
+    with pytest.raises(SystemExit):
+        power_ratio.sram_activity(activity("power_glitch.vcd"))
+
+
+def monitor(name, test):
+    with open(case(name)) as handle:
+        return power_ratio.read_monitor(test, handle.read())
+
+
+def test_monitor_lines_of_a_clean_idle_run_pass():
+    counts = monitor("power_monitor_idle.log", "idle")
+    assert counts["table_accesses"] == 0 and counts["passed"]
+    assert power_ratio.check_monitor("idle", counts) == []
+
+
+def test_monitor_lines_of_a_record_read_fail_binning():
+    counts = monitor("power_monitor_binning_read.log", "binning")
+    assert power_ratio.check_monitor("binning", counts) == ["binning: 2 record reads and 0 tile clock edges in the stretch"]
+
+
+def test_run_without_monitor_lines_fails():
+    counts = monitor("power_no_window.log", "idle")
+    assert counts is None
+    assert power_ratio.check_monitor("idle", counts) == ["idle: the monitor printed no counts for the stretch"]
+    assert power_ratio.check_monitor("workload", counts) == []
+
+
+def test_monitor_and_dump_that_disagree_fail():
+    counts = power_ratio.sram_activity(activity("power_binning_read.vcd"))
+    reported = {"record_accesses": 0, "record_reads": 0, "table_accesses": 0, "tile_clock_edges": 0, "passed": True}
+    misses = power_ratio.compare_counts("binning", reported, counts)
+    assert misses == ["binning: the monitor and the dump disagree: record_accesses 0 against 1, record_reads 0 against 1"]
+    reported.update(record_accesses=1, record_reads=1)
+    assert power_ratio.compare_counts("binning", reported, counts) == []
+
+
+def run_monitor(tmp_path, test, event):
+    """Run the power run's monitor on the case bench with one event in its stretch."""
+    files = tmp_path / "files.f"
+    files.write_text("\n".join([f"+test={test}", f"+event={event}", case("power_monitor_tb.sv"),
+                                os.path.join(ROOT, "tb", "ecr_power_monitor.sv")]) + "\n")
+    log = tmp_path / "monitor.log"
+    status = subprocess.run(["bash", os.path.join(ROOT, "tools", "simulate.sh"), str(files), "power_monitor_tb",
+                             str(log)]).returncode
+    text = log.read_text()
+    print(text)
+    return status, text
+
+
+@pytest.mark.parametrize("test, event", [("idle", "none"), ("binning", "none"), ("binning", "record_write"),
+                                         ("binning", "table_write"), ("workload", "record_read")])
+def test_monitor_passes_what_its_run_allows(tmp_path, test, event):
+    status, text = run_monitor(tmp_path, test, event)
+    assert status == 0
+    if test != "workload":
+        assert f"POWER {test} check passed" in text
+
+
+@pytest.mark.parametrize("test, event, counts", [
+    ("idle", "record_write", "record_accesses 1 record_reads 0 table_accesses 0 tile_clock_edges 0"),
+    ("idle", "table_write", "record_accesses 0 record_reads 0 table_accesses 1 tile_clock_edges 0"),
+    ("binning", "record_read", "record_accesses 1 record_reads 1 table_accesses 0 tile_clock_edges 0"),
+    ("binning", "tile_clock", "record_accesses 0 record_reads 0 table_accesses 0 tile_clock_edges 1")])
+def test_monitor_fails_the_run(tmp_path, test, event, counts):
+    status, text = run_monitor(tmp_path, test, event)
+    assert status != 0
+    assert f"POWER {test} {counts}" in text
+    assert "check passed" not in text
+
+
+def test_layout_sources_name_their_commit(tmp_path):
+    stage = tmp_path / "stage"
+    stage.mkdir()
+    path = os.path.join(ROOT, "design.json")
+    digest = power_ratio.fingerprint([path])[path]
+    (stage / "synth.inputs").write_text(f"{digest}  design.json\n{'0' * 64}  build/elsewhere.v\ntool 1.0\n")
+    layout = power_ratio.layout_sources([str(stage)])
+    assert layout["files"] == 1 and layout["differ"] == []
+    assert layout["commit"]
+    (stage / "place.inputs").write_text(f"{'1' * 64}  design.json\n")
+    assert power_ratio.layout_sources([str(stage)])["differ"] == ["design.json"]
+
+
+def test_stage_folder_without_inputs_fails(tmp_path):
+    with pytest.raises(SystemExit):
+        power_ratio.layout_sources([str(tmp_path)])
 
 
 def test_missing_window_fails():
