@@ -47,3 +47,9 @@ endef
 define simulate
 	poppy sim -f $(1) --top $(2) --seed $(3)
 endef
+
+# Timer session: script, log, optional variables
+define timer_session
+	$(3) sta -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	! grep -E '(WARNING|ERROR) STA-0(363|364|365|366|367|471)' $(2)
+endef
