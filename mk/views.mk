@@ -1,0 +1,109 @@
+# Hand-off views of both levels for chip integration
+
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_LOGS := $(HANDOFF)/logs
+VIEW_CORNERS := SS TT FF
+
+# Name every view of a level
+level_views = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
+	$(1).v $(1).pg.v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).spef) $(1).func.sdc $(1).shift.sdc $(1).scan_chains.txt)
+
+.PHONY: views views-check
+
+# Fail where a session ended well but left a view unwritten or empty
+define require_views
+	@for view in $(1); do test -s $$view || { echo "views: $$view was not written"; exit 1; }; done
+endef
+
+views: $(call level_views,ecr_tile) $(call level_views,ecr_top)
+
+# Copy each level's stream, which already holds the fill, and its scan chains
+$(HANDOFF)/ecr_tile/ecr_tile.gds: $(TILE)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/ecr_top/ecr_top.gds: $(TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/ecr_tile/ecr_tile.scan_chains.txt: $(TILE)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/ecr_top/ecr_top.scan_chains.txt: $(TOP)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Copy the constraints of each mode as sign-off reads them
+$(HANDOFF)/ecr_tile/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/ecr_top/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Copy the tile's abstract and timing views, which the top's flow reads. Each
+# corner's view was written in a session of that corner alone, from the
+# functional constraints without driving cells.
+TILE_VIEW_NAMES := ecr_tile.lef $(foreach corner,$(VIEW_CORNERS),ecr_tile_$(corner).lib)
+
+$(addprefix $(HANDOFF)/ecr_tile/,$(TILE_VIEW_NAMES)): $(HANDOFF)/ecr_tile/%: $(TILE)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Write the top's abstract, and its timing view of each corner in a session
+# of that corner alone
+TOP_VIEWS := $(HANDOFF)/ecr_top/ecr_top.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/ecr_top/ecr_top_$(corner).lib)
+TOP_VIEW_VARIABLES = VIEWS_DIR=$(HANDOFF)/ecr_top VIEWS_DATABASE=$(TOP)/final.odb VIEWS_SPEF=$(TOP)/final.spef TILE_VIEWS=$(TILE)/views
+
+$(TOP_VIEWS) &: $(TOP)/final.odb $(TOP)/final.spef $(foreach corner,$(VIEW_CORNERS),$(TILE)/views/ecr_tile_$(corner).lib) \
+		flow/ecr_top/views.tcl flow/common/liberty.tcl flow/common/rc.tcl constraints/ecr_top.func.sdc
+	@mkdir -p $(HANDOFF_LOGS)/ecr_top
+	$(call layout_stage,flow/ecr_top/views.tcl,$(HANDOFF_LOGS)/ecr_top,views_SS,FLOW_CORNER=SS $(TOP_VIEW_VARIABLES))
+	$(call layout_stage,flow/ecr_top/views.tcl,$(HANDOFF_LOGS)/ecr_top,views_TT,FLOW_CORNER=TT $(TOP_VIEW_VARIABLES))
+	$(call layout_stage,flow/ecr_top/views.tcl,$(HANDOFF_LOGS)/ecr_top,views_FF,FLOW_CORNER=FF $(TOP_VIEW_VARIABLES))
+	grep -h '^views:' $(HANDOFF_LOGS)/ecr_top/views_SS.log $(HANDOFF_LOGS)/ecr_top/views_TT.log $(HANDOFF_LOGS)/ecr_top/views_FF.log
+	$(call require_views,$(TOP_VIEWS))
+
+# Write each level's netlists and its parasitics of every corner from the
+# final database
+level_netlists = $(addprefix $(HANDOFF)/$(1)/,$(1).v $(1).pg.v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).spef))
+NETLIST_INPUTS := flow/handoff/netlists.tcl flow/common/liberty.tcl flow/common/rc.tcl
+
+$(call level_netlists,ecr_tile) &: $(TILE)/final.odb $(NETLIST_INPUTS)
+	@mkdir -p $(HANDOFF_LOGS)/ecr_tile
+	$(call layout_stage,flow/handoff/netlists.tcl,$(HANDOFF_LOGS)/ecr_tile,netlists,VIEWS_LEVEL=ecr_tile VIEWS_DIR=$(HANDOFF)/ecr_tile VIEWS_DATABASE=$(TILE)/final.odb)
+	grep '^views:' $(HANDOFF_LOGS)/ecr_tile/netlists.log
+	$(call require_views,$(call level_netlists,ecr_tile))
+
+$(call level_netlists,ecr_top) &: $(TOP)/final.odb $(foreach corner,SS FF,$(TILE)/views/ecr_tile_$(corner).lib) $(NETLIST_INPUTS)
+	@mkdir -p $(HANDOFF_LOGS)/ecr_top
+	$(call layout_stage,flow/handoff/netlists.tcl,$(HANDOFF_LOGS)/ecr_top,netlists,VIEWS_LEVEL=ecr_top VIEWS_DIR=$(HANDOFF)/ecr_top VIEWS_DATABASE=$(TOP)/final.odb TILE_VIEWS=$(TILE)/views)
+	grep '^views:' $(HANDOFF_LOGS)/ecr_top/netlists.log
+	$(call require_views,$(call level_netlists,ecr_top))
+
+# Read one level's views back: level, variables that name the tile's views
+# at the top. The router reads the abstract with the timing views, and each
+# netlist with every corner's parasitics and one mode's constraints. The
+# timer reads the timing views in a session of its own.
+HANDOFF_CHECKS := $(HANDOFF_LOGS)/check
+
+define read_back
+	$(call layout_stage,flow/handoff/check_abstract.tcl,$(HANDOFF_CHECKS),$(1)_abstract,CHECK_LEVEL=$(1) CHECK_DIR=$(HANDOFF)/$(1) $(2))
+	$(call timer_session,flow/handoff/check_liberty.tcl,$(HANDOFF_CHECKS)/$(1)_liberty.log,CHECK_LEVEL=$(1) CHECK_DIR=$(HANDOFF)/$(1))
+	grep '^check:' $(HANDOFF_CHECKS)/$(1)_liberty.log
+	$(call layout_stage,flow/handoff/check_netlist.tcl,$(HANDOFF_CHECKS),$(1)_func,CHECK_LEVEL=$(1) CHECK_DIR=$(HANDOFF)/$(1) CHECK_NETLIST=$(1).v CHECK_MODE=func $(2))
+	$(call layout_stage,flow/handoff/check_netlist.tcl,$(HANDOFF_CHECKS),$(1)_shift,CHECK_LEVEL=$(1) CHECK_DIR=$(HANDOFF)/$(1) CHECK_NETLIST=$(1).pg.v CHECK_MODE=shift $(2))
+endef
+
+# Read every view back as it stands, so that a missing one fails. The top's
+# sessions read the tile's hand-off abstract and timing views too.
+views-check:
+	@mkdir -p $(HANDOFF_CHECKS)
+	python3 scripts/check_views.py --level ecr_tile --dir $(HANDOFF)/ecr_tile
+	python3 scripts/check_views.py --level ecr_top --dir $(HANDOFF)/ecr_top \
+		--black-box fakeram_256x128 --black-box fakeregfile_128x64
+	$(call read_back,ecr_tile)
+	$(call read_back,ecr_top,CHECK_BLOCK_DIR=$(HANDOFF)/ecr_tile)
+	@echo "views check: PASS"
