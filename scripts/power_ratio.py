@@ -218,11 +218,17 @@ def simulate(test, work, simulate_command, options_file, tile_netlist, top_netli
         handle.write(DUMP_MODULE.format(vcd=vcd, scopes=dump_calls(tile_netlist, top_netlist),
                                         **monitor_connections(top_netlist is not None)))
 
+    # Set the time unit again after the cell models, whose own 10 ps precision
+    # would otherwise round the bench's half periods and slow core_clk
+    timescale = os.path.join(work, "timescale.v")
+    with open(timescale, "w") as handle:
+        handle.write("`timescale 1ns/1ps\n")
+
     # List the dump module first, since its timescale holds for the files after it
     file_list = os.path.join(folder, "files.f")
     with open(file_list, "w") as handle:
         handle.write(f"-f {os.path.abspath(options_file)}\n")
-        handle.write(f"+test={test}\n+period_ns={period}\n{dump}\n{cell_models(work)}\n")
+        handle.write(f"+test={test}\n+period_ns={period}\n{dump}\n{cell_models(work)}\n{timescale}\n")
         handle.write("\n".join(source_files(tile_netlist, top_netlist)) + "\n")
 
     say(f"{test}: simulating the netlists")
