@@ -30,8 +30,8 @@ MONITOR = os.path.join(ROOT, "tb", "ecr_power_monitor.sv")
 CHECKED = ("idle", "binning")
 
 # Files of the power run whose state the summary records
-RUN_FILES = ["tb", "sim", "scripts/power_ratio.py", "scripts/power_report.tcl", "tools/simulate.sh",
-             "tools/power_simulation.f"]
+RUN_FILES = ["tb/ecr_tb.sv", "tb/ecr_tb_pkg.sv", "tb/ecr_power_monitor.sv", "sim", "scripts/power_ratio.py",
+             "scripts/power_report.tcl", "tools/simulate.sh", "tools/power_simulation.f"]
 
 # Window of each run, as the bench prints it
 WINDOWS = {
