@@ -11,5 +11,6 @@ replays each bin as 8x8-pixel coverage masks for one raster slice of the GPU.
    interface
    integration
    floorplan
+   power
    models
    design_review
