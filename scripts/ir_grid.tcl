@@ -1,6 +1,7 @@
 # Static drop of one level's grid
 
-# Read the kit and the layout, with the kit's wire values for the grid
+# Read the kit and the layout, with the cell views for the command units of
+# the wire values and for the timer's own power of each cell
 set ::env(FLOW_CORNER) TT
 source flow/common/lef.tcl
 # The cell bar at the end of the views file needs a linked design, which
@@ -14,8 +15,24 @@ if {[info exists ::env(IR_LEF)]} {
     read_lef $::env(IR_LEF)
 }
 read_def $::env(IR_DEF)
-source flow/common/rc.tcl
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set microns [$block getDbUnitsPerMicron]
+
+# Set the grid's sheet resistances from the kit's wire values
+source flow/common/rc.tcl
+# The kit gives M8 and M9 no resistance. They take the sheet resistance of
+# M7, which is also what the sign-off's drop check gives them, in place of
+# the narrow-wire figures that the timing flow uses. The value is stated a
+# micron of minimum-width wire, in kOhm, as set_layer_rc takes it.
+set top_sheet [[$tech findLayer M7] getResistance]
+foreach layer {M8 M9} {
+    set width [expr {[[$tech findLayer $layer] getWidth] / double([$tech getDbUnitsPerMicron])}]
+    set_layer_rc -layer $layer -resistance [expr {1e-3 * $top_sheet / $width}] -capacitance 1e-10
+}
+foreach layer {M1 M4 M6 M7 M8 M9} {
+    puts [format "ir sheet %s %.4f" $layer [[$tech findLayer $layer] getResistance]]
+}
 
 # Read the target power of every instance, in watts
 set target [dict create]
@@ -39,6 +56,7 @@ foreach cell [get_cells *] {
 
 # Set each instance, and count the logic ones that have no target
 set total 0.0
+set solved 0.0
 set missing 0
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
@@ -62,8 +80,17 @@ foreach inst [$block getInsts] {
     }
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$watts - $own}]
     set total [expr {$total + $watts}]
+    set solved [expr {$solved + $watts - $own}]
+
+    # List the macros and blocks with their outlines in microns
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        puts [format "ir block %s %s %s %.4f %.4f %.4f %.4f" $name $master [$inst getOrient] \
+            [expr {[$box xMin] / double($microns)}] [expr {[$box yMin] / double($microns)}] \
+            [expr {[$box xMax] / double($microns)}] [expr {[$box yMax] / double($microns)}]]
+    }
 }
-puts [format "ir figures power_w %.6e missing %d" $total $missing]
+puts [format "ir figures power_w %.6e set_w %.6e missing %d" $total $solved $missing]
 
 # Solve each rail, fed at its pins or at the given sources
 set_pdnsim_net_voltage -net VDD -voltage $::env(IR_SUPPLY)
@@ -73,15 +100,6 @@ foreach net {VDD VSS} {
     if {[info exists ::env(IR_SOURCES_$net)]} {
         set sources [list -vsrc $::env(IR_SOURCES_$net)]
     }
+    puts "ir solving $net"
     analyze_power_grid -net $net {*}$sources -voltage_file $::env(IR_OUT)/$net.voltage.csv
-
-    # Write the worst drop a square micron on each mapped layer
-    gui::set_heatmap IRDrop Net $net
-    foreach layer $::env(IR_MAP_LAYERS) {
-        gui::set_heatmap IRDrop Layer $layer
-        gui::set_heatmap IRDrop GridX $::env(IR_MAP_STEP)
-        gui::set_heatmap IRDrop GridY $::env(IR_MAP_STEP)
-        gui::set_heatmap IRDrop rebuild
-        gui::dump_heatmap IRDrop $::env(IR_OUT)/$net.$layer.map.csv
-    }
 }
