@@ -60,8 +60,8 @@ proc instances_of {master_name} {
 
 # Leave rows under the tiles for the buffers of the ports that lead straight
 # to tile pins, since every port needs a buffer of the top's own. The tap
-# stage cuts the rows within a macro halo of the tiles, so 16 rows leave 8.
-set port_rows 16
+# stage cuts the rows within a macro halo of the tiles, so 15 rows leave 7.
+set port_rows 15
 
 # Place the tiles in a row on the south edge, 0 to 3 west of the hub and
 # 4 to 7 east of it, so that each coverage port lies on the edge
@@ -110,7 +110,7 @@ set regfile_master [[lindex $regfiles 0] getMaster]
 set regfile_width [ord::dbu_to_microns [$regfile_master getWidth]]
 set regfile_height [ord::dbu_to_microns [$regfile_master getHeight]]
 set regfile_gap [expr {3 * $macro_halo}]
-set table_column 14.0
+set table_column 10.0
 foreach regfile $regfiles k {0 1 2 3} {
     set y [expr {$core_margin + $regfile_gap + ($k % 2) * ($regfile_height + $regfile_gap)}]
     if {$k < 2} {
