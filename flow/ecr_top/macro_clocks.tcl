@@ -89,8 +89,10 @@ proc driving_register_arrival {inst_name} {
     return $earliest
 }
 
-# Return the ungated nets of the tree that feed leaf buffers, each as
-# {net root arrival x y}, with the arrival at the slow corner's late edge
+# Return the ungated nets of the tree that feed its buffers, each as
+# {net root arrival x y}, with the arrival at the slow corner's late edge.
+# Nets above the leaves' own feeds are offered too, since at the bin table
+# those arrived 10 to 20 ps too late for the regfiles.
 proc leaf_feeds {} {
     set feeds {}
     foreach net [[ord::get_db_block] getNets] {
@@ -101,7 +103,8 @@ proc leaf_feeds {} {
         }
         set feeds_leaf 0
         foreach pin [$net getITerms] {
-            if {![$pin isOutputSignal] && [string match clkbuf_leaf* [[$pin getInst] getName]]} {
+            set sink [[$pin getInst] getName]
+            if {![$pin isOutputSignal] && [string match clkbuf* $sink] && ![string match clkbuf_macro* $sink]} {
                 set feeds_leaf 1
             }
         }
