@@ -214,14 +214,12 @@ scan-check-top: $(TOP)/final.v $(TOP)/scan_chains.txt $(TILE)/final.v $(TILE)/sc
 flat-timing:
 	python3 scripts/flat_timing.py --out $(BUILD)/flat_timing
 
-# Power of the idle and binning runs against full load, and the summed drop
-# of tile and top at 1.25 times full load, on the routed netlists
-power-ratio: $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef
-	python3 scripts/power_ratio.py --level top --work $(BUILD)/power --top-netlist $(TOP)/final.v \
-		--top-def $(TOP)/final.def --top-spef $(TOP)/final.spef
+# Power of the three runs, and the summed drop of tile and top at 1.25 times
+# full load, on the routed netlists (rules in mk/power.mk and mk/ir.mk)
+power-ratio: power-table
 
-ir-summed: power-ratio
-	python3 scripts/ir_summed.py --power-work $(BUILD)/power --work $(BUILD)/ir --top-def $(TOP)/final.def
+ir-summed: power-table
+	python3 scripts/ir_summed.py $(IR_ARGS) --work $(BUILD)/ir
 
 # Hold the placed levels to the floorplan and scan targets
 floorplan-check: $(TILE)/placed.def

@@ -1,7 +1,7 @@
 # Drop maps of the tile, the top and their sum
 
 # Inputs of the summed drop, from the current layouts and sign-off runs
-IR_ARGS = --power-work $(BUILD)/power --tile-def $(TILE)/final.def --tile-lef $(TILE)/views/ecr_tile.lef \
+IR_ARGS = --power-work $(BUILD)/power_table --tile-def $(TILE)/final.def --tile-lef $(TILE)/views/ecr_tile.lef \
 	--top-def $(TOP)/final.def --signoff-tile $(BUILD)/signoff/ecr_tile/report.json \
 	--signoff-top $(BUILD)/signoff/ecr_top/report.json
 
@@ -9,10 +9,10 @@ IR_ARGS = --power-work $(BUILD)/power --tile-def $(TILE)/final.def --tile-lef $(
 
 # Refuse to start without the full-load power run. This rule never starts
 # that run itself, because its prerequisites are layout stages.
-$(BUILD)/power/power_ratio.top.json:
-	@echo "ir: no full-load power run in $(@D), so run make power-ratio first"; exit 1
+$(BUILD)/power_table/power_ratio.top.json:
+	@echo "ir: no full-load power run in $(@D), so run make power-table first"; exit 1
 
 # Draw each rail's drop in the tile, the top and their sum at 1.25 times full
 # load, and print the worst points beside the sign-off's figures
-ir-maps: $(BUILD)/power/power_ratio.top.json
+ir-maps: $(BUILD)/power_table/power_ratio.top.json
 	python3 scripts/ir_summed.py $(IR_ARGS) --work $(BUILD)/ir --maps doc/images
