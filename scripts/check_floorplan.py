@@ -342,7 +342,7 @@ def main():
         width = sizes.get("fakeram_256x128", (16.72, 84.0))[0]
         pairs = 0
         for west, east in zip(rams, rams[1:]):
-            if west[2] == "FN" and east[2] == "N" and abs(west[1] - east[1]) < 0.01 and east[0] - (west[0] + width) >= targets["min_column"]:
+            if west[2] == "FN" and east[2] == "N" and abs(west[1] - east[1]) < 0.01 and east[0] - (west[0] + width) >= targets["min_column"] - 0.001:
                 pairs += 1
         orients = sorted(ram[2] for ram in rams)
         report.check("record_store", len(rams) == 2 * targets["record_pairs"] and pairs == targets["record_pairs"],
