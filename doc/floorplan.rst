@@ -27,12 +27,13 @@ by name pattern. No instance list is typed into them.
 Sizes
 -----
 
-The outline was set from the first full-size synthesis of both levels. The
-tile's outline is its cell area over 0.58, and the top's own area is its
-cells and SRAMs over 0.52. The die is the sum of the two at 5:1. Cell areas
-include the growth of the scan swap, since the layout receives scan flops.
+The outline is set from the measured areas of both levels. The tile's
+outline is its cell area over 0.58, and the top's own area is its cells and
+SRAMs over 0.52. The die is the sum of the two at 5:1. Cell areas include
+the growth of the scan swap, since the layout receives scan flops. The
+floorplan stage of each level prints these areas.
 
-.. list-table:: Measured areas
+.. list-table:: Measured areas (floorplan stages of run ``014-outline``)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -40,26 +41,29 @@ include the growth of the scan swap, since the layout receives scan flops.
      - Area (um2)
      - Source
    * - Tile cells after the scan swap
-     - 1,938.6
-     - 11,161 cells, 2,222 of them flops
+     - 1,937.3
+     - 11,172 cells, 2,222 of them flops
    * - Tile core at 58%
-     - 3,342
-     - 341 rows of 36.342 um
+     - 3,341
+     - 326 rows of 37.962 um
    * - Top cells after the scan swap
-     - 4,934
-     - 29,210 cells, 6,920 of them flops
+     - 5,202
+     - 30,091 cells, 7,504 of them flops
    * - SRAMs
      - 12,359
      - 8 of 16.72 x 84 um and 4 of 8.36 x 33.6 um (LEF)
    * - Top's own area at 52%
-     - 33,256
+     - 33,771
      -
    * - Eight tile outlines
-     - 27,887
-     - 37.422 x 93.150 um each
-   * - Die at 5:1
-     - 61,143
-     - 552.9 x 110.6 um
+     - 27,829
+     - 39.042 x 89.100 um each
+   * - Die at 5:1 from these areas
+     - 61,600
+     - 555.0 x 111.0 um
+   * - Die as built
+     - 60,974
+     - 552.150 x 110.430 um, own area 33,145 um2 filled to 53.0%
 
 .. list-table:: Outline as built (``flow/common/outline.tcl``)
    :header-rows: 1
@@ -69,34 +73,50 @@ include the growth of the scan swap, since the layout receives scan flops.
      - Size (um)
      - Content
    * - Die
-     - 599.994 x 119.88
-     - core inset by 0.54 um (two rows)
+     - 552.150 x 110.430
+     - 405 rows of 10,205 sites, core inset by 0.54 um (two rows)
    * - Tile
-     - 37.422 x 93.150
-     - 341 rows, core 36.342 x 92.070, 0.54 um margin
+     - 39.042 x 89.100
+     - 326 rows, core 37.962 x 88.020, 0.54 um margin
    * - Channels
-     - 4.0
-     - between neighbouring tiles and beside the hub, soft-blocked
+     - 2.0
+     - between neighbouring tiles, soft-blocked, and beside the hub
    * - Hub
-     - 267.538 x 118.80
-     - from x = 166.228 um, between tile 3 and tile 4
+     - 222.734 x 109.350
+     - from x = 164.708 um, between tile 3 and tile 4
+   * - Logic columns
+     - 10.0
+     - between the two SRAMs of each store pair, and between the two
+       regfile columns
    * - Strip
-     - 21.33 high
-     - above the tiles, y = 98.01 to 119.34 um
+     - 16.20 high
+     - above the tiles, y = 93.69 to 109.89 um
 
-The outline first followed the rule exactly, at 552.15 x 110.43 um. On it
-the writer spread along the strip over the east tiles, where the record bus
-must run, and the global route overflowed there. The die was widened to
-599.99 x 119.88 um, still 5:1, and the top's own area grew to 44,040 um2, which
-its synthesized cells and SRAMs fill to 39.9%. That misses the 52% of the
-outline rule, and the miss stands in ``signoff/pending`` with this cause. The
-run record ``012-top-route`` gives the figures. The top's floorplan stage
-prints the outline that the current areas would give, so a change of the RTL
-shows against the frozen one. The first cut of the plan (650 x 130 um with
-56 x 114 um tiles) came from estimates of 26,000 cells a tile. Synthesis gave
-11,161, so the tiles are narrower and the die lower. The die height is the
-tile height plus the strip, so the tile floorplan takes its row count from
-the outline.
+The die of 552.15 x 110.43 um (60,974 um2) is 5:1 and lies within the
+specification's die area of 61,150 um2. The tiles fill their cores to 58%,
+and the top's synthesized cells and SRAMs fill its own area to 53.0%, so the
+outline meets the rule. The locked die area was derived from a top cell area
+of 4,934 um2. Synthesis now gives 5,202 um2, for which the rule would ask
+555.0 x 111.0 um. The outline keeps the locked area, and the top's own area
+takes the difference at 53.0% instead of 52%.
+
+The die height is the tile height plus the port rows under the tiles and the
+strip above them. The outline trades tile height for strip. The tile keeps
+its 58% at 326 rows, 39.042 x 89.100 um, so the strip is 16.2 um high. The
+logic columns of the store pairs and the bin table are 10 um, and the
+channels 2 um, which fits the hub's macros into 222.7 um. The run record
+``014-outline`` gives the tries that led to this outline.
+
+An earlier outline of the same size kept the taller tile of 93.15 um and a
+strip of about 12 um. On it the writer spread along the strip over the east
+tiles, where the record bus must run, and the global route overflowed there
+(``012-top-route``). Runs ``012-top-route`` and ``013-top-signoff`` were made
+on a die widened to 599.99 x 119.88 um, whose own area was filled to 39.9%.
+The top's floorplan stage prints the outline that the current areas would
+give, so a change of the RTL shows against the frozen one. The first cut of
+the plan (650 x 130 um with 56 x 114 um tiles) came from estimates of 26,000
+cells a tile. Synthesis gave 11,172, so the tiles are narrower and the die
+lower.
 
 Note that the hub is sized by its own content, not by the top's average. It
 holds the 8 SRAMs of the record store (11,236 um2), the 4 regfiles and most of
@@ -127,22 +147,25 @@ each row, with an endcap at both ends.
 Top
 ---
 
-The tiles are placed upright 16 rows above the core's south edge, tiles 0 to
-3 west of the hub and 4 to 7 east of it, with 4 um channels. The tap stage
-cuts the rows within a macro halo of a tile, so 8 rows stay under each tile
-for the buffers of its ports. A soft placement blockage
-covers each channel between two tiles, so that the channels stay free for the
-top's north-south wires below M7.
+The tiles are placed upright 15 rows above the core's south edge, tiles 0 to
+3 west of the hub and 4 to 7 east of it, with 2 um channels. The tap stage
+cuts the rows within a macro halo of a tile, so 7 rows stay under each tile
+for the buffers of its ports. The 15 rows also keep the tiles' north edge on
+the M4 track phase of the earlier outline. At 12 rows, 307 end-of-line
+faults on M4 stayed along every tile's north edge after detailed routing
+(``014-outline``). A soft placement blockage covers each channel between two
+tiles, so that the channels stay free for the top's north-south wires below
+M7.
 
 The record store stands on the hub's south edge as four face-to-face pairs,
 one a bank. The low SRAM of each bank is mirrored (MY), so its pins face east,
 and the high SRAM is upright (R0), with its pins facing west. Between them is
-the bank's logic column of 18 um, wide enough that the tap placement reaches
+the bank's logic column of 10 um, wide enough that the tap placement reaches
 its rows past the 2 um halos. Neighbouring pairs stand back to back, 4 um
-apart. The store stands at the hub's east end, 4 um from it. The four bin
+apart. The store stands at the hub's east end, 2 um from it. The four bin
 table regfiles stand upright at the hub's west end as two columns of two,
 the west column mirrored (MY) and the east one upright, so that both face a
-14 um logic column of their own. On their sides above the store, the router
+10 um logic column of their own. On their sides above the store, the router
 found no access to their pins, which then lie off its tracks. Every macro has
 a hard placement halo of 2 um.
 
@@ -155,24 +178,26 @@ a hard placement halo of 2 um.
      - Where
    * - North
      - ``prim_*``, ``core_clk``, ``core_rst_n``
-     - over the hub, evenly spaced in index order
+     - over the hub, evenly spaced in index order, x = 165.04 to 387.08 um
    * - South
-     - ``cov_*`` and ``scan_in``/``scan_out`` 0 to 47 of tile k
+     - ``cov_*`` and ``scan_in``/``scan_out`` 6k to 6k+5 of tile k
      - under tile k
    * - South
-     - ``replay_*``, ``scan_en``, ``scan_in``/``scan_out`` 48 to 57
+     - ``replay_*``, ``scan_en``, ``scan_in``/``scan_out`` 48 to 63
      - under the hub
    * - West
      - ``apb_*``
-     - beside the strip, y = 98.01 to 119.34 um
+     - beside the strip, y = 93.69 to 109.89 um
 
 Every port has a buffer of the top's own, as the sign-off's electrical check
 asks. The buffers of the 912 ports that lead straight to a tile pin stand in
 the rows under the tile.
 
-The strip is 21.33 um high, which gives 444 tracks on M4 and 333 on M6. One
+The strip is 16.2 um high, which gives 338 tracks on M4 and 253 on M6. One
 copy of the 272-bit record and bin bus runs each way from the hub, so it fits
-on M4 and M6 with room for the grid's M6 rails and the top's own logic.
+on M4 and M6 with room for the grid's M6 rails and the top's own logic. The
+global route is tightest where each copy of the bus turns from the hub into
+the strip, and beside the second store pair's logic column (``014-outline``).
 
 Power grid
 ----------
@@ -203,26 +228,84 @@ Power grid
      - over the whole die, onto the tiles' M6 pins
    * - M8
      -
-     - 2.0 um at 6.25 um
+     - 2.0 um, a VDD and a VSS strap in every 6.25 um
      - power only
    * - M9
      -
-     - 2.0 um pairs at 12.5 um
+     - 2.0 um, a VDD and a VSS strap in every 6.25 um
      - power only, the top's supply pins
 
 The bumps form a checkerboard of VDD and VSS at 50 um pitch, at x = 25 + 50 i
-and y = 25 + 50 j. That gives 12 bumps a rail over the die, and 6 of each over
-the hub. Each M9 pair lies under a bump column, so a 16 um pad covers a strap
-of both rails. ``scripts/bump_sources.py`` writes the sign-off's feed points
-(``signoff/ecr_top.bumps.toml``), three on each strap of a rail under each of
-its pads.
+and y = 25 + 50 j, with VDD where i + j is even. That gives 11 bumps a rail
+over the die in two rows, and 5 of each over the hub. A 16 um pad covers
+three M9 straps of VDD under a VDD bump and two of VSS under a VSS bump.
+``scripts/bump_sources.py`` writes the sign-off's feed points
+(``signoff/ecr_top.bumps.toml``) from the top's floorplan DEF, three on each
+strap of a rail under each of its pads, so 99 points feed VDD and 66 feed
+VSS.
 
 Static drop
 ~~~~~~~~~~~
 
 The drop limit is 3% at 1.25 times full load, which is 2.4% at full load. The
 tile's share is 0.4% and the top's 2.0%, or 14 mV at the typical corner's
-0.7 V. The early estimate was made on the first top placement with
+0.7 V.
+
+Routed drop
+^^^^^^^^^^^
+
+``make ir-maps`` solves the tile and the top at 1.25 times full load and draws
+the maps below. The standard cells take their power from the full-load window
+of the power table's run, and each tile copy takes its own power from that
+run. Every SRAM instance takes the specification's 4.5 mW (256x128) or 2.5 mW
+(128x64). These SRAM figures are the specification's estimates, because the
+macros have only abstract, typical-corner views. The top is fed at the bump
+points of ``signoff/ecr_top.bumps.toml`` as 2 um squares on M9, and M8 and M9
+take the sheet resistance of M7. The tile's drop is added to the top's drop at
+each copy's supply node. The sign-off's ir check loads more. It adds the
+limits' SRAM figures to each SRAM's own Liberty power, so its SRAMs draw 95.0
+mW against the specification's 46.0 mW, and it takes the standard cells over
+the whole workload run rather than its full-load window.
+
+The maps below are on the layout of run 013 (``013-top-signoff``), the
+599.99 x 119.88 um die. They have not yet been drawn on the current outline.
+
+.. figure:: images/ir_top_VDD.png
+   :alt: Drop of the top's VDD grid at 1.25 times full load, on the layout of run 013
+
+   Top, VDD, on the layout of run 013
+
+.. figure:: images/ir_top_VSS.png
+   :alt: Drop of the top's VSS grid at 1.25 times full load, on the layout of run 013
+
+   Top, VSS, on the layout of run 013
+
+.. figure:: images/ir_tile_VDD.png
+   :alt: Drop of the tile's VDD grid at 1.25 times full load, on the layout of run 013
+
+   Tile, VDD, on the layout of run 013
+
+.. figure:: images/ir_tile_VSS.png
+   :alt: Drop of the tile's VSS grid at 1.25 times full load, on the layout of run 013
+
+   Tile, VSS, on the layout of run 013
+
+.. figure:: images/ir_summed_VDD.png
+   :alt: Summed drop of tile and top on VDD at 1.25 times full load, on the layout of run 013
+
+   Tile and top summed, VDD, on the layout of run 013
+
+.. figure:: images/ir_summed_VSS.png
+   :alt: Summed drop of tile and top on VSS at 1.25 times full load, on the layout of run 013
+
+   Tile and top summed, VSS, on the layout of run 013
+
+Early estimate (history)
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+This estimate is kept as the history of the grid's sizing. It was made on the
+first top placement, on an earlier outline, so its figures describe neither
+the current layout nor its drop. The estimate was made with
 ``flow/ecr_top/ir_estimate.tcl``. It feeds each rail at its bumps only, as
 16 um sources, and takes these powers:
 
@@ -292,37 +375,6 @@ timing view has a clock pin of 776 fF, so each single ICGx1 draws 0.6 mA from
 the M1 rails. Once the tile has its own tree, that pin is one buffer, and the
 estimate must be repeated then.
 
-Routed drop
-~~~~~~~~~~~
-
-On the routed top (run ``013-top-signoff``) the sign-off's ir check found a
-worst drop of 12.5 mV (1.79%) on VDD and 11.8 mV (1.69%) on VSS at full load,
-fed at the bump points. The worst VDD point lies at the bin table regfiles.
-The tile's own run found 0.21%. Summed, the two worsts make 2.0% at full load
-and 2.5% at 1.25 times full load, within the 3% limit, although they lie at
-different places.
-
-``make ir-summed`` adds the tile's drop to the top's at the tile pins at 1.25
-times full load, and draws the maps below (``scripts/ir_summed.py`` writes
-them, and they were copied from its run). It gives 0.84% on VDD and 1.00% on
-VSS. Its top figures are about half of the sign-off's even at the higher
-load. The script loads each SRAM with 1.25 times the figure of the limits
-alone. The sign-off's drop log reads as if it added the SRAMs' own Liberty
-power to that figure, which would explain most of the gap, but that was not
-confirmed. Until it is, the sum of the sign-off's figures is the one to judge.
-
-.. image:: images/ir_top_VDD.png
-   :alt: Drop of the top's VDD grid at 1.25 times full load
-
-.. image:: images/ir_top_VSS.png
-   :alt: Drop of the top's VSS grid at 1.25 times full load
-
-.. image:: images/ir_tile_VDD.png
-   :alt: Drop of the tile's VDD grid
-
-.. image:: images/ir_tile_VSS.png
-   :alt: Drop of the tile's VSS grid
-
 Clocks
 ------
 
@@ -333,52 +385,90 @@ gate's enable register sits beside it on the ungated branch. ``apb_clk``
 enters on the west edge, beside the APB logic at the west end of the strip.
 
 Each level's tree is built from BUFx4 to BUFx12 buffers, with clock wires
-priced on M5. The tile's tree has 182 buffers for 2,222 flops and 373 clock
-gates, with a latency of 225 to 249 ps and 24 ps of skew. At the top the tree
+priced on M5. The tile's tree has 164 buffers for 2,222 flops and 373 clock
+gates, with a latency of 224 to 239 ps and 15 ps of skew. At the top the tree
 builder counts each tile's clock pin with the insertion delay of the tile's
-timing view. The top's tree has 977 buffers on ``core_clk`` and 65 on
-``apb_clk``.
+timing view, 195 ps. The top's tree has 1,035 buffers on ``core_clk`` and 96
+on ``apb_clk``. These figures are the tree builder's, from the clock stages of
+run ``014-outline``.
 
 The tree builder still clocked some tiles 16 to 24 ps before the mean of the
 top's own registers, and their ``cov_ready`` inputs then missed the top's
 budget. After the tree, each tile's clock gets a chain of buffers after its
 gate until the tile's clock pin plus the insertion delay of its view lands on
-that mean (``delay_tile_clocks`` in ``flow/ecr_top/macro_clocks.tcl``). In run
-``012-top-route`` tiles 4, 5 and 7 took one buffer each, and every tile landed
-within 27 ps of the mean.
+that mean (``delay_tile_clocks`` in ``flow/ecr_top/macro_clocks.tcl``).
+
+.. list-table:: Tile clocks in run ``014-outline`` (slow corner, late edge,
+   registers' mean 508.3 ps)
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - Tiles
+     - Clock pin (ps)
+     - Delay buffers
+     - Pin plus insertion against the mean (ps)
+   * - 0 to 3
+     - 318.0 to 323.3
+     - 0
+     - +4.7 to +10.0
+   * - 4
+     - 306.6
+     - 0
+     - -6.6
+   * - 5
+     - 322.2
+     - 0
+     - +8.9
+   * - 6
+     - 330.0
+     - 1
+     - +16.7
+   * - 7
+     - 338.6
+     - 1
+     - +25.3
+
+Without its buffer, tile 6 landed 24.0 ps and tile 7 19.8 ps before the mean.
+One buffer moves a tile by 40 to 45 ps, so those two now land after it.
 
 The SRAM clock pins come off the net before the tree is built, because the
 tree builder would put them on a macro tree of their own. After the tree,
-each SRAM gets a clock buffer of its own beside its pins. Its feed is the
-ungated tree net above the leaves, within 30 um if one serves, that brings the
-buffer's output 20 to 40 ps ahead of the earliest register that drives the
-SRAM. A macro's clock pin loads about 25 fF, so hanging it on a leaf net
-slowed the leaf by up to 250 ps, and a far feed gave the buffer's input a
-360 ps slew. The stage prints each SRAM's clock arrival against its driving
-registers and the hold buffers on each macro's inputs.
+each SRAM gets a clock buffer of its own beside its pins. Its feed may be any
+ungated net of the tree that drives other tree buffers. The stage takes the
+nearest one, within 30 um if one serves, that brings the buffer's output 20 to
+40 ps ahead of the earliest register that drives the SRAM, and otherwise the
+one closest to 30 ps ahead. Offered only the nets that feed the leaf buffers,
+the bin table's regfiles were clocked 10 to 20 ps after their registers. A
+macro's clock pin loads about 25 fF, so hanging it on a leaf net slowed the
+leaf by up to 250 ps, and a far feed gave the buffer's input a 360 ps slew.
+The stage prints each SRAM's clock arrival against its driving registers and
+the hold buffers on each macro's inputs.
 
-.. list-table:: SRAM clocks in run ``012-top-route`` (slow corner, late edge)
+.. list-table:: SRAM clocks in run ``014-outline`` (slow corner, late edge,
+   after the tree's repair)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Macros
      - Clock against earliest driving register
      - Hold buffers on inputs, after the tree and after global route
-   * - Record store banks 1 to 3 and bank 3 high
-     - 25 to 30 ps ahead
-     - 31, 367 (all eight SRAMs)
-   * - Record store bank 0 and bank 3 low
-     - 30 to 57 ps after
+   * - Record store, all eight SRAMs
+     - 27 to 32 ps ahead
+     - 1, 21
+   * - Bin table regfiles 0 and 2
+     - 26 ps ahead
+     - 0, 10 (all four regfiles)
+   * - Bin table regfiles 1 and 3
+     - 80 ps ahead
      -
-   * - Bin table regfiles
-     - 22 to 23 ps after
-     - 10, 85
 
-No feed within reach fell in the window for seven of the twelve macros, which
-then arrive up to 57 ps after their earliest driving register, against the
-plan. Setup and hold are met in the routed top all the same, and the 452 hold
-buffers at the macros stand against about 8,400 that the review's finding R5
-counted for macros clocked by a tree of their own.
+Every SRAM is clocked ahead of its earliest driving register, as the plan
+asks. Regfiles 1 and 3, the upper one of each column, arrive 80 ps ahead,
+outside the window, because no tree net within reach of them gave an arrival
+inside it. The routed top meets setup and hold with
++27.7 ps and +12.1 ps after the ECO (the flow's figures at the slow corner),
+and the 31 hold buffers at the macros stand against about 8,400 that the
+review's finding R5 counted for macros clocked by a tree of their own.
 
 Scan
 ----
@@ -456,3 +546,9 @@ derates and the locked uncertainty.
      - pass
      - fails only on the own-area utilization, 43.0% placed
      - ``signoff/pending``
+
+The table describes the 599.99 x 119.88 um outline of run 013, and the
+routed figures of the current outline are not yet in it. On the placed
+layouts of run ``014-outline``, ``scripts/check_floorplan.py`` passes every
+check at both levels. The top's placed cells fill 57.5% of its own core area
+and the tile's 61.0% of its core, against 52% and 58% at the least.
