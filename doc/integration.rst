@@ -20,11 +20,10 @@ Outline and pins
 
 The block is a rectangle of 5:1 with its long side east to west. The eight
 tiles stand in a row along the south edge, four on each side of the hub, and
-a strip above them carries the top's east-west wires. The outline is being
-reworked to the specification's die area of at most 61,150 um2 at 5:1, so
-every size of the outline stands in the table below, and no other part of
-this page depends on them. Coordinates count from the die's lower left
-corner.
+a strip above them carries the top's east-west wires. The outline meets the
+specification's die area of at most 61,150 um2 at 5:1. Every size of the
+outline stands in the table below, and no other part of this page depends on
+them. Coordinates count from the die's lower left corner.
 
 .. list-table:: Outline sizes (``flow/common/outline.tcl`` and the routed top)
    :header-rows: 1
@@ -34,34 +33,34 @@ corner.
      - Size (um)
      - Note
    * - Die
-     - 599.994 x 119.880 (71,927 um2)
+     - 552.150 x 110.430 (60,974 um2)
      - 5:1, core inset by 0.54 on each side
    * - Specification's die area
      - at most 61,150 um2 at 5:1 (552.9 x 110.6)
-     - not met by the current outline
+     - met by the current outline
    * - Tile outline
-     - 37.368 x 93.150
+     - 39.042 x 89.100
      - one hardened layout, placed upright 8 times
    * - Tiles 0 to 3, lower left x
-     - 0.576, 41.952, 83.280, 124.656
-     - all at y = 4.860
+     - 0.576, 41.616, 82.656, 123.696
+     - all at y = 4.590
    * - Tiles 4 to 7, lower left x
-     - 438.000, 479.376, 520.752, 562.128
-     - all at y = 4.860
+     - 389.472, 430.512, 471.552, 512.592
+     - all at y = 4.590
    * - Channels between tiles and beside the hub
-     - 4.0
+     - 2.0
      - the specification's limit is 10
    * - Hub
-     - 267.970 wide, from x = 166.012
+     - 222.734 wide, from x = 164.708
      - record store, bin table, writer, dispatcher
    * - Strip
-     - y = 98.010 to 119.340
+     - y = 93.690 to 109.890
      - east-west wires of the top
    * - North pins
-     - x = 166.428 to 433.548
+     - x = 165.036 to 387.084
      - over the hub, on M5
    * - West pins
-     - y = 98.010 to 119.340
+     - y = 93.708 to 109.644
      - beside the strip, on M4
 
 .. list-table:: Pin sides
@@ -133,6 +132,13 @@ full-load power, which is 2.4% at full load. The block's share is 0.4% inside
 a tile and 2.0% at the top, measured from the bumps, so the drop in the bump
 supply itself belongs to the chip. The figures are in *Floorplan*, section
 *Power grid*.
+
+The IR maps in *Floorplan*, section *Static drop*, are drawn by
+``make ir-maps`` at 1.25 times full load. They load the standard cells with
+the full-load workload, each tile with its own full-load power, and each SRAM
+with 4.5 mW (256x128) or 2.5 mW (128x64). The SRAM figures are the
+specification's estimates, not measured power. The sign-off's ir check also
+loads each SRAM with its Liberty power.
 
 The block has one supply, no power domains and no retention, and it needs
 no power sequencing. A tile's clock stops at the top while the tile holds no
@@ -327,13 +333,6 @@ write mask, unlike its LEF.
 Limits of the hand-off
 ----------------------
 
-The die in `Outline and pins`_ misses the specification's die area, because
-the top's own area was widened after the global route overflowed along the
-strip at the specification's size. The same cause leaves the top's own area
-filled to 39.9% by its synthesized cells and SRAMs against the outline
-rule's 52%, which the sign-off configuration lists as pending. The outline
-is being reworked.
-
 Every figure that rests on the SRAM views is an estimate, as `SRAMs`_ says,
 and the GDS holds no SRAM layout.
 
@@ -345,3 +344,44 @@ Views
 
 The views that come with the block, and the make targets that build them,
 are listed below.
+
+.. list-table:: Hand-off views, in build/handoff/LEVEL/ (make views)
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - View
+     - ecr_tile
+     - ecr_top
+   * - GDS with fill (``LEVEL.gds``)
+     - Copy of the tile's stream, which holds the fill
+     - Copy of the top's stream, which holds the fill and the tiles' own
+       layout, with the SRAMs as empty cells
+   * - LEF abstract with pins, obstructions and VDD and VSS (``LEVEL.lef``)
+     - Copy of the abstract that the top's flow reads
+     - Written from the final database, supplies on M9
+   * - Liberty at SS, TT and FF (``LEVEL_SS.lib`` and so on)
+     - Copies of the views that the top reads, each written in a session of
+       its corner alone from the functional SDC without driving cells
+     - Written the same way, one session a corner, with the tiles' view of
+       that corner
+   * - Netlist without and with supply pins (``LEVEL.v``, ``LEVEL.pg.v``)
+     - Written from the final database, taps and fill left out.
+       ``LEVEL.v`` equals the final stage's netlist.
+     - As for the tile
+   * - SPEF at SS, TT and FF (``LEVEL_SS.spef`` and so on)
+     - Extracted from the final database with the kit's one set of rules, so
+       the three files carry the same values and equal the final stage's
+       parasitics
+     - As for the tile
+   * - SDC of each mode (``LEVEL.func.sdc``, ``LEVEL.shift.sdc``)
+     - Copies of the constraints that sign-off read. They source the
+       sign-off command's ``sdc.tcl``.
+     - As for the tile
+   * - Scan chains (``LEVEL.scan_chains.txt``)
+     - Copy of the chain order from placement
+     - As for the tile
+
+``make views-check`` reads every view back as it stands, so that a missing
+view fails. The router reads each abstract with its timing views, and each
+netlist with every corner's parasitics and one mode's constraints. The timer
+reads the timing views in a session of its own.
