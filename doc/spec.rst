@@ -430,6 +430,15 @@ marked yes would gate 453 more flops, 98.7% of the top's own and 99.6% of
 the design's. These shares are arithmetic on the counts above, not results of
 a build.
 
+None of these changes is in the frozen RTL. The counters' gates were tried
+first, as the largest class with the simplest enable, and the bench passed
+with them. The top's repair on the global route of that netlist had not
+finished after 36 minutes, against about 40 seconds on the frozen netlist,
+and the run was stopped (run ``014-outline``). The change was then put back,
+because the specification's 95% holds over the design without it and every
+sign-off figure would have had to be made again on a new netlist. The
+other classes were not tried.
+
 SRAM wrappers
 ~~~~~~~~~~~~~
 
