@@ -19,7 +19,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M8 and M9 mesh under the bumps. The mesh takes the widest straps that the
 # layers allow at eight pairs a bump pitch. With four M9 pairs a pitch a
 # VDD pad covered one strap of its rail, and the regfiles dropped 2.3%.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.6 -pitch 10.8 -offset 2.0
+# M7 stands at 5.4 um: at 10.8 um, on the 552 um outline, the regfiles
+# dropped 2.04% on VDD, over the top's 2% share.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.6 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
