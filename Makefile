@@ -218,7 +218,7 @@ flat-timing:
 # full load, on the routed netlists (rules in mk/power.mk and mk/ir.mk)
 power-ratio: power-table
 
-ir-summed: power-table
+ir-summed: $(BUILD)/power_table/power_ratio.top.json
 	python3 scripts/ir_summed.py $(IR_ARGS) --work $(BUILD)/ir
 
 # Hold the placed levels to the floorplan and scan targets

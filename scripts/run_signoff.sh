@@ -54,6 +54,10 @@ step ir-summed make ir-summed
 step floorplan make floorplan-check
 step floorplan-top make floorplan-check-top
 
+# Build the hand-off views and read each back
+step views make views
+step views-check make views-check
+
 # Report every step
 echo "signoff: summary"
 printf '  %s\n' "${results[@]}"
