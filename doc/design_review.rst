@@ -74,9 +74,10 @@ placements.
        registers and report hold buffers at each macro. Estimate the top at
        about 22,000 cells and correct it from the first synthesis.
      - Cell count of the first synthesis by unit and hold buffer count after
-       the first clock tree: 41 at the macros after the tree and 452 after
-       global route (*Floorplan*, Clocks). Seven of the twelve macros still
-       arrive up to 57 ps after their earliest driving register.
+       the first clock tree. On the final outline every SRAM is clocked ahead
+       of its earliest driving register, and the macros' inputs take 42 hold
+       buffers after global route and 3 more in the ECO (*Floorplan*, Clocks;
+       run ``014-outline``).
      - closed
    * - R6
      - The hub's 46 mW of SRAM power under about four bumps a rail gives 1.8%

@@ -1,6 +1,6 @@
 # Outline of the recorder, from the measured areas (doc/floorplan.rst)
 
-# Tiles at 58% of their core, 326 rows high, leaving a 17 um strip above them
+# Tiles at 58% of their core, 326 rows high, leaving a 16.2 um strip above them
 set tile_rows 326
 set tile_utilization 0.58
 
