@@ -4,9 +4,10 @@ set -o pipefail
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
 logs=$build/signoff_all
+rm -rf "$logs"
 mkdir -p "$logs"
-results=()
-failed=0
+summary=$logs/summary.txt
+: > "$summary"
 
 # Run one step, keep its log and note its verdict
 step() {
@@ -21,10 +22,9 @@ step() {
     if [ $status -ne 0 ]; then
         verdict=FAIL
     fi
-    results+=("$(printf '%-16s %-5s %5d s  %s' "$name" "$verdict" $((SECONDS - start)) "$log")")
+    printf '%-16s %-5s %5d s  %s\n' "$name" "$verdict" $((SECONDS - start)) "$log" >> "$summary"
     echo "signoff: $name $verdict in $((SECONDS - start)) s (log $log)"
     tail -3 "$log" | sed 's/^/    /'
-    [ $verdict = PASS ] || failed=1
     return $status
 }
 
@@ -38,30 +38,36 @@ signoff_level() {
 # Rebuild both levels to GDS, the top's ECO included
 step layout make tile top || { echo "signoff: layout failed, nothing else runs"; exit 1; }
 
-# Judge each level, the tile first, since the top reads its views
+# Judge the tile first, since the top reads its views
 step ecr_tile signoff_level ecr_tile
+
+# Run the checks that need no sign-off report while the top is judged. They
+# run one make at a time, and none of them starts a layout stage.
+(
+    step scan-tile make scan-check-tile
+    step scan-top make scan-check-top
+    step four-state make four-state
+    step power make power-table
+    step gated-flops make gated-flops
+    step threshold make threshold-share
+    step floorplan make floorplan-check
+    step floorplan-top make floorplan-check-top
+    step views make views
+    step views-check make views-check
+) > "$logs/checks.out" 2>&1 &
+checks=$!
 step ecr_top signoff_level ecr_top
+wait $checks
+cat "$logs/checks.out"
 
-# Run the project's own checks
-step scan-tile make scan-check-tile
-step scan-top make scan-check-top
-step four-state make four-state
+# Run the checks that read the sign-off runs' netlists, parasitics and reports
 step flat-timing make flat-timing
-step power make power-table
-step gated-flops make gated-flops
-step threshold make threshold-share
 step ir-summed make ir-summed
-step floorplan make floorplan-check
-step floorplan-top make floorplan-check-top
-
-# Build the hand-off views and read each back
-step views make views
-step views-check make views-check
 
 # Report every step
 echo "signoff: summary"
-printf '  %s\n' "${results[@]}"
-if [ $failed -ne 0 ]; then
+sed 's/^/  /' "$summary"
+if grep -q ' FAIL ' "$summary" || [ "$(wc -l < "$summary")" -ne 15 ]; then
     echo "signoff: FAIL"
     exit 1
 fi
