@@ -151,3 +151,11 @@ own area.
      - 144 tracks
      - 0
      - 7,463 um2 of top cells, 67.3% with tiles and SRAMs
+   * - ``014-outline``
+     - top GDS at the locked die area, flow figures
+     - +8.9
+     - 0
+     - +11.0
+     - 3,553 tracks over the adjusted capacity, none short
+     - 0
+     - 60,974 um2 die, own area 53.0% by synthesized area

@@ -2,31 +2,31 @@ name,figure,value
 ecr_tile,bench_pixel_tests_per_cycle,512
 ecr_tile,bench_replay_latency_cycles,10
 ecr_tile,bench_small_bin_pixel_tests_per_cycle,512
-ecr_tile,cell_area_um2,2168.72
-ecr_tile,core_area_um2,3341.04
-ecr_tile,die_area_um2,3480.83
+ecr_tile,cell_area_um2,2158.47
+ecr_tile,core_area_um2,3341.42
+ecr_tile,die_area_um2,3478.64
 ecr_tile,excepted_endpoints,0
 ecr_tile,exceptions,2
-ecr_tile,hold_slack_ns,0.010526
+ecr_tile,hold_slack_ns,0.01271
 ecr_tile,period_ns,0.909
-ecr_tile,power_mw,3.54763
-ecr_tile,setup_slack_ns,0.027555
+ecr_tile,power_mw,3.51803
+ecr_tile,setup_slack_ns,0.024846
 ecr_tile,synth_cells,11172
 ecr_tile,timed_endpoints,9854
-ecr_tile,wire_length_um,67570.2
+ecr_tile,wire_length_um,66101.5
 ecr_top,bench_pixel_tests_per_cycle,512
 ecr_top,bench_replay_latency_cycles,10
 ecr_top,bench_small_bin_pixel_tests_per_cycle,512
-ecr_top,cell_area_um2,7462.93
-ecr_top,core_area_um2,71151
-ecr_top,die_area_um2,71927.3
+ecr_top,cell_area_um2,7478.32
+ecr_top,core_area_um2,60259.5
+ecr_top,die_area_um2,60973.9
 ecr_top,excepted_endpoints,1168
 ecr_top,exceptions,18
-ecr_top,hold_slack_ns,0.013322
+ecr_top,hold_slack_ns,0.010523
 ecr_top,max_delays_ns,0.909
 ecr_top,period_ns,0.909
-ecr_top,power_mw,133.93
-ecr_top,setup_slack_ns,0.03068
-ecr_top,synth_cells,30659
+ecr_top,power_mw,105.811
+ecr_top,setup_slack_ns,0.010302
+ecr_top,synth_cells,30091
 ecr_top,timed_endpoints,41370
-ecr_top,wire_length_um,580215
+ecr_top,wire_length_um,601405
