@@ -22,7 +22,7 @@ Results
        one RC extraction for all corners.
    * - Layout
      - The routed netlists of both levels, the tile's in all eight places.
-       Their recorded sources were last changed at commit ba15244 and match
+       Their recorded sources were last changed at commit 7e12ef9 and match
        the checkout.
    * - Activity
      - The bench's ``workload``, ``idle`` and ``binning`` runs, simulated on
@@ -32,11 +32,10 @@ Results
      - Full load: from the first to the last edge at which all eight coverage
        ports transfer. Idle and binning only: the run's stretch.
    * - Commit
-     - 1050079 (bench, monitor and scripts of the run)
+     - e467ea1, in the clean checkout of ``make signoff`` (run ``015-signoff``)
 
-.. list-table:: Power of the three runs (``make power-table`` at commit 1050079)
+.. list-table:: Power of the three runs (``make power-table`` at commit e467ea1, run ``015-signoff``)
    :header-rows: 1
-   :widths: 13 9 9 9 11 15 11 10 9
 
    * - Run
      - Cycles
@@ -49,38 +48,37 @@ Results
      - Total (mW)
    * - Full load
      - 3,064
-     - 36.29
-     - 11.05
-     - 47.34
+     - 35.92
+     - 11.50
+     - 47.43
      - reference
      - 8.22
      - 2.54
-     - 58.1
+     - 58.2
    * - Idle
      - 4,000
-     - 0.24
-     - 4.88
-     - 5.12
-     - 10.8% (at most 15%)
+     - 0.27
+     - 4.89
+     - 5.16
+     - 10.9% (at most 15%)
      - 0.00
      - 0.00
-     - 5.1
+     - 5.2
    * - Binning only
      - 2,884
-     - 0.25
-     - 8.84
-     - 9.09
-     - 19.2% (at most 30%)
+     - 0.27
+     - 9.13
+     - 9.40
+     - 19.8% (at most 30%)
      - 1.40
      - 0.78
-     - 11.3
+     - 11.6
 
 Both ratios are of standard-cell power alone, as the limits are, and both
-pass, at 10.82% and 19.19%. At full load each tile takes 4.50 to 4.57 mW. In
+pass, at 10.88% and 19.82%. At full load each tile takes 4.46 to 4.52 mW. In
 the idle and binning-only runs each tile takes 0.03 mW, all of it leakage,
-because its clock is stopped. At idle the top's own cells take 0.69 mW in
-their flops and 4.19 mW in the other cells, the clock tree's buffers
-included, since ``core_clk`` runs on.
+because its clock is stopped. At idle the top's own cells take 4.89 mW, the
+clock tree's buffers included, since ``core_clk`` runs on.
 
 The earlier figure of 47.0 mW from ``make power-ratio`` came from a netlist
 run whose clock the cell models' 10 ps precision had slowed to 0.910 ns, and
