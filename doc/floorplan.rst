@@ -510,7 +510,7 @@ routing-layer settings to this plan. Slack is the sign-off's, on extracted
 wires, at the slow corner for setup and the worst corner for hold, with 5%
 derates and the locked uncertainty.
 
-.. list-table:: Routed levels (run ``013-top-signoff``)
+.. list-table:: Routed levels (run ``015-signoff``)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -519,24 +519,24 @@ derates and the locked uncertainty.
      - Top
      - Note
    * - Placed cells
-     - 13,852
-     - 54,083
+     - 13,611
+     - 53,777
      - taps and fill aside
    * - Utilization
-     - 65.7% of its core
-     - 67.3% of its core with tiles and SRAMs
+     - 65.3% of its core
+     - 79.3% of its core with tiles and SRAMs
      - sign-off's placement figure
    * - SLVT share
-     - 10.8%
-     - 20.8%
+     - 11.6%
+     - 24.5%
      - limit 35%
-   * - Setup WNS
-     - +27.6 ps
-     - +30.7 ps
+   * - Setup WNS, functional mode at SS
+     - +24.8 ps
+     - +10.3 ps
      -
-   * - Hold WNS
+   * - Hold WNS, at FF
+     - +12.7 ps
      - +10.5 ps
-     - +13.3 ps
      -
    * - Router violations
      - 0
@@ -544,11 +544,8 @@ derates and the locked uncertainty.
      -
    * - Floorplan check
      - pass
-     - fails only on the own-area utilization, 43.0% placed
-     - ``signoff/pending``
+     - pass
+     - ``make floorplan-check``, ``make floorplan-check-top``
 
-The table describes the 599.99 x 119.88 um outline of run 013, and the
-routed figures of the current outline are not yet in it. On the placed
-layouts of run ``014-outline``, ``scripts/check_floorplan.py`` passes every
-check at both levels. The top's placed cells fill 57.5% of its own core area
+On the placed layouts, the top's placed cells fill 57.5% of its own core area
 and the tile's 61.0% of its core, against 52% and 58% at the least.

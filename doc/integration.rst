@@ -336,8 +336,27 @@ Limits of the hand-off
 Every figure that rests on the SRAM views is an estimate, as `SRAMs`_ says,
 and the GDS holds no SRAM layout.
 
-At release, this paragraph gives the sign-off state of the delivered
-databases and every check that was not run on them.
+The delivered databases are those that ``make signoff`` rebuilt from a clean
+checkout of commit e467ea1 (run ``015-signoff``), where both levels pass
+every check of the sign-off command and every project check. Release 1.0 in
+the README gives the release runs' verdicts. These limits stand:
+
+* The sign-off command prices power and static drop over the whole workload
+  run, so its tiles draw about 3.5 mW against 4.5 mW in the full-load window.
+  The summed drop of ``make ir-summed`` takes the full-load window at 1.25
+  times its power, which is the figure to judge against the 3% limit.
+* The scan shift simulation of ``make scan-check-top`` runs without delays.
+  Shift hold is judged by the sign-off's timing in the shift mode.
+* The hand-off SPEF and Liberty views come from the router's extraction.
+  The sign-off's own extraction gives about 8% less wire capacitance.
+* The hand-off SDC files source the sign-off command's ``sdc.tcl``, which you
+  need to read them.
+* The top's GDS carries the placement blockages of the DEF on layer 31/0, and
+  eight of those shapes reach 1.4 um below the die. No layer of the kit's
+  rules reads them.
+* The tile's setup register ``first`` has no reset. A mutant that never loads
+  it is caught only from a start state other than all ones, which the
+  sign-off's mutant runs do not use (``tb/README.rst``).
 
 Views
 -----
