@@ -352,8 +352,8 @@ the README gives the release runs' verdicts. These limits stand:
 * The hand-off SDC files source the sign-off command's ``sdc.tcl``, which you
   need to read them.
 * The top's GDS carries the placement blockages of the DEF on layer 31/0, and
-  eight of those shapes reach 1.4 um below the die. No layer of the kit's
-  rules reads them.
+  eight of those shapes reach 1.4 um below the die. The sign-off's DRC passes
+  with them.
 * The tile's setup register ``first`` has no reset. A mutant that never loads
   it is caught only from a start state other than all ones, which the
   sign-off's mutant runs do not use (``tb/README.rst``).
