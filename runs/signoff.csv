@@ -25,7 +25,7 @@ ecr_top,exceptions,18
 ecr_top,hold_slack_ns,0.010523
 ecr_top,max_delays_ns,0.909
 ecr_top,period_ns,0.909
-ecr_top,power_mw,105.811
+ecr_top,power_mw,133.956
 ecr_top,setup_slack_ns,0.010302
 ecr_top,synth_cells,30091
 ecr_top,timed_endpoints,41370
