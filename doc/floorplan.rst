@@ -267,38 +267,90 @@ limits' SRAM figures to each SRAM's own Liberty power, so its SRAMs draw 95.0
 mW against the specification's 46.0 mW, and it takes the standard cells over
 the whole workload run rather than its full-load window.
 
-The maps below are on the layout of run 013 (``013-top-signoff``), the
-599.99 x 119.88 um die. They have not yet been drawn on the current outline.
+The maps below are those of the final layouts (run ``015-signoff``, drawn by
+``make ir-maps`` in its first clone). The table gives each map's worst point
+beside the sign-off's ir check at full load.
+
+.. list-table:: Worst drop (``make ir-maps``, run ``015-signoff``)
+   :header-rows: 1
+   :widths: 10 12 14 14 30 20
+
+   * - Rail
+     - Level
+     - At 1.25 times full load
+     - At full load
+     - Location (um)
+     - Sign-off at full load
+   * - VDD
+     - tile
+     - 0.35%
+     - 0.28%
+     - a clock buffer of the tile (36.6, 50.5)
+     - 0.22%
+   * - VDD
+     - top
+     - 0.80%
+     - 0.64%
+     - the bin table's clock buffer (177.5, 38.1)
+     - 1.65%
+   * - VDD
+     - summed
+     - 0.80%
+     - 0.64%
+     - tile 3 (160.3, 55.1)
+     - 1.87%, the sum of both levels
+   * - VSS
+     - tile
+     - 0.35%
+     - 0.28%
+     - (13.3, 23.8)
+     - 0.22%
+   * - VSS
+     - top
+     - 0.93%
+     - 0.74%
+     - beside the bin table (182.7, 77.8)
+     - 1.67%
+   * - VSS
+     - summed
+     - 0.93%
+     - 0.74%
+     - beside the bin table (182.7, 77.8)
+     - 1.89%, the sum of both levels
+
+Both the script's sums and the sum of the sign-off's two figures stay under
+the 3% limit at 1.25 times full load. The latter, scaled linearly from full
+load, gives 2.34% on VDD and 2.36% on VSS.
 
 .. figure:: images/ir_top_VDD.png
-   :alt: Drop of the top's VDD grid at 1.25 times full load, on the layout of run 013
+   :alt: Drop of the top's VDD grid at 1.25 times full load
 
-   Top, VDD, on the layout of run 013
+   Top, VDD
 
 .. figure:: images/ir_top_VSS.png
-   :alt: Drop of the top's VSS grid at 1.25 times full load, on the layout of run 013
+   :alt: Drop of the top's VSS grid at 1.25 times full load
 
-   Top, VSS, on the layout of run 013
+   Top, VSS
 
 .. figure:: images/ir_tile_VDD.png
-   :alt: Drop of the tile's VDD grid at 1.25 times full load, on the layout of run 013
+   :alt: Drop of the tile's VDD grid at 1.25 times full load
 
-   Tile, VDD, on the layout of run 013
+   Tile, VDD
 
 .. figure:: images/ir_tile_VSS.png
-   :alt: Drop of the tile's VSS grid at 1.25 times full load, on the layout of run 013
+   :alt: Drop of the tile's VSS grid at 1.25 times full load
 
-   Tile, VSS, on the layout of run 013
+   Tile, VSS
 
 .. figure:: images/ir_summed_VDD.png
-   :alt: Summed drop of tile and top on VDD at 1.25 times full load, on the layout of run 013
+   :alt: Summed drop of tile and top on VDD at 1.25 times full load
 
-   Tile and top summed, VDD, on the layout of run 013
+   Tile and top summed, VDD
 
 .. figure:: images/ir_summed_VSS.png
-   :alt: Summed drop of tile and top on VSS at 1.25 times full load, on the layout of run 013
+   :alt: Summed drop of tile and top on VSS at 1.25 times full load
 
-   Tile and top summed, VSS, on the layout of run 013
+   Tile and top summed, VSS
 
 Early estimate (history)
 ^^^^^^^^^^^^^^^^^^^^^^^^
