@@ -87,7 +87,7 @@ placements.
        drop on the first floorplan and size the M8 and M9 straps over the
        hub from it.
      - Early IR estimate on the first top floorplan, the top's IR check
-       (1.79% on VDD in run ``013-top-signoff``) and the summed-drop script.
+       (1.67% on VSS in run ``015-signoff``) and the summed-drop script.
      - closed
    * - R7
      - A 32x32 triangle 16 pixels into a bin gives the slice one record of

@@ -224,8 +224,9 @@ Power grid
      - the tile's supply pins
    * - M7
      -
-     - 0.544 um at 10.8 um
-     - over the whole die, onto the tiles' M6 pins
+     - 0.544 um, a VDD and a VSS strap in every 5.4 um
+     - over the whole die, onto the tiles' M6 pins. At 10.8 um the regfiles
+       dropped 2.04% on the final outline (run ``014-outline``).
    * - M8
      -
      - 2.0 um, a VDD and a VSS strap in every 6.25 um

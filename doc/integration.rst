@@ -123,7 +123,7 @@ drop must be measured again with the chip's positions.
      - Mesh between the bumps
    * - M7
      - north-south
-     - 0.544 um, pairs at 10.8 um
+     - 0.544 um, pairs at 5.4 um
      - Feeds the tiles' M6 supply pins and the top's own grid
 
 The block uses every layer from M1 to M9, so route nothing of the chip over
