@@ -159,3 +159,11 @@ own area.
      - 3,553 tracks over the adjusted capacity, none short
      - 0
      - 60,974 um2 die, own area 53.0% by synthesized area
+   * - ``015-signoff``
+     - both levels signed off by ``make signoff`` from a clean checkout
+     - +10.3
+     - 0
+     - +10.5
+     - 3,553 tracks over the adjusted capacity, none short
+     - 0
+     - 7,478 um2 of top cells, 79.3% of the core with tiles and SRAMs
