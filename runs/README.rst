@@ -167,3 +167,11 @@ own area.
      - 3,553 tracks over the adjusted capacity, none short
      - 0
      - 7,478 um2 of top cells, 79.3% of the core with tiles and SRAMs
+   * - ``016-release``
+     - release runs of both levels passed
+     - +10.3
+     - 0
+     - +10.5
+     - as ``015-signoff``
+     - 0
+     - as ``015-signoff``
