@@ -28,19 +28,43 @@ define layout_picture
 		openroad -no_splash -exit flow/common/picture.tcl > $(2).log 2>&1
 endef
 
-# Equivalence of a placed tile netlist with the RTL: netlist, work folder.
+# Libraries of the equivalence checks: standard cells, then the top's SRAMs
+CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,SEQ_$(vt)_SS_nldm_220123.lib AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)))
+SRAM_LIBS = $(foreach macro,fakeram_256x128 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+# Equivalence of a tile netlist with the RTL: netlist, work folder.
 # The checker refuses symbolic links and inputs beside its job, so it runs in
 # the real folder with its inputs one folder below. Scan outputs leave both
 # sides, and scan_en is held at 0.
-TILE_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,SEQ_$(vt)_SS_nldm_220123.lib AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)))
 define prove_equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
-	gatesyn ref --top ecr_tile $(foreach lib,$(TILE_LIBS),--lib $(lib)) -y $(RTL_DIR) --remove-port scan_out \
+	gatesyn ref --top ecr_tile $(foreach lib,$(CELL_LIBS),--lib $(lib)) -y $(RTL_DIR) --remove-port scan_out \
 		-o $(2)/in/ref.v --findings $(2)/in/ref.findings $(RTL_DIR)/ecr_tile.sv > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 	cp -r $(dir $(1))stages $(2)/in/stages
 	python3 tools/eqcheck_prep.py --netlist $(1) --out $(2)/in/net.v --drop scan_out \
-		--template tools/eqcheck_tile.yaml --job $(2)/job.yaml --lib $(TILE_LIBS)
-	cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+		--template tools/eqcheck_tile.yaml --job $(2)/job.yaml --lib $(CELL_LIBS)
+	cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
+		python3 $(CURDIR)/tools/eqcheck_prep.py --report report.json || exit 1; exit $$status
+endef
+
+# Equivalence of the routed top with the RTL: netlist, work folder, optional
+# options of the netlist copy, expected exit status (0 unless given). The
+# tiles are black boxes and the SRAMs are Liberty cells without a function, so
+# both are compared at their pins. Both clocks are listed, with the pulse rule
+# off as the checker requires for several clocks. The synthesis stages guide
+# the search only once each carries the tile's box module, so the copy gets it.
+define prove_equivalence_top
+	test -f $(1) || { echo "equivalence: no netlist $(1)"; exit 1; }
+	rm -rf $(2) && mkdir -p $(2)/in
+	gatesyn ref --top ecr_top $(foreach lib,$(CELL_LIBS) $(SRAM_LIBS),--lib $(lib)) --blackbox ecr_tile -y $(RTL_DIR) \
+		--remove-port scan_out -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(RTL_DIR)/ecr_top.sv > $(2)/ref.log 2>&1 \
+		|| { tail -20 $(2)/ref.log; exit 1; }
+	python3 tools/eqcheck_prep.py --netlist $(1) --out $(2)/in/net.v --drop scan_out $(3) \
+		--stages $(dir $(1))stages --stages-out $(2)/in/stages --boxes $(2)/in/ref.v.boxes \
+		--template tools/eqcheck_top.yaml --job $(2)/job.yaml --lib $(CELL_LIBS) $(SRAM_LIBS)
+	cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; \
+		python3 $(CURDIR)/tools/eqcheck_prep.py --report report.json || exit 1; \
+		echo "equivalence: exit $$status, expected $(or $(4),0)"; test $$status -eq $(or $(4),0)
 endef
 
 # Simulation of a bench: file list, top module, seed
