@@ -230,7 +230,7 @@ floorplan-check-top: $(TOP)/placed.def
 
 # Tile through placement, then its placed netlist against the RTL
 ci-flow: $(TILE)/placed.v floorplan-check
-	$(call prove_equivalence,$(TILE)/placed.v,$(TILE)/eqcheck)
+	$(call prove_equivalence,$(TILE)/placed.v,$(TILE)/equivalence)
 
 test:
 	python3 -m pytest -q tests

@@ -175,3 +175,11 @@ own area.
      - as ``015-signoff``
      - 0
      - as ``015-signoff``
+   * - ``017-top-equivalence``
+     - routed netlists of both levels proved equal to the RTL
+     - as ``016-release``
+     - as ``016-release``
+     - as ``016-release``
+     - as ``016-release``
+     - as ``016-release``
+     - as ``016-release``
