@@ -17,3 +17,7 @@ link_design ecr_top
 # Time the functional mode at the slow corner
 read_sdc constraints/ecr_top.func.sdc
 source $flow_dir/common/rc.tcl
+
+# Keep repair to the kit's slew, load and fanout limits, without the router's
+# extra cures of nets that neighbours could throw
+set_signoff_parts -noise_cures 0
