@@ -131,13 +131,14 @@ $(TOP)/placed.png: $(TOP)/placed.def flow/common/picture.tcl
 
 top-place: $(TOP)/placed.def $(TOP)/placed.png
 
-# Top clock tree, with the SRAM clock pins moved onto the register tree
+# Top clock tree, with the SRAM clock pins moved onto the register tree and
+# the scan chains stitched again in clock order
 TOP_STAGE := $(COMMON) flow/ecr_top/libraries.tcl constraints/ecr_top.func.sdc $(TILE)/views/ecr_tile_SS.lib $(TILE)/views/ecr_tile_FF.lib
 
 $(TOP)/clock.inputs: $(TOP)/placed.def $(TOP_STAGE) flow/ecr_top/clock.tcl flow/ecr_top/macro_clocks.tcl FORCE
 	$(stamp)
 
-$(TOP)/clock.odb $(TOP)/clock.def &: $(TOP)/clock.inputs
+$(TOP)/clock.odb $(TOP)/clock.def $(TOP)/clock_scan_chains.txt &: $(TOP)/clock.inputs
 	$(call layout_stage,flow/ecr_top/clock.tcl,$(TOP),clock)
 
 top-clock: $(TOP)/clock.def
@@ -204,8 +205,8 @@ threshold-share: $(TOP)/final.v $(TILE)/final.v
 	python3 scripts/threshold_share.py --top ecr_top $(TOP)/final.v $(TILE)/final.v
 
 # Shift a pattern through every chain of the routed top, the tiles' included
-scan-check-top: $(TOP)/final.v $(TOP)/scan_chains.txt $(TILE)/final.v $(TILE)/scan_chains.txt
-	python3 scripts/scan_shift.py --netlist $(TOP)/final.v --top ecr_top --chains $(TOP)/scan_chains.txt \
+scan-check-top: $(TOP)/final.v $(TOP)/clock_scan_chains.txt $(TILE)/final.v $(TILE)/scan_chains.txt
+	python3 scripts/scan_shift.py --netlist $(TOP)/final.v --top ecr_top --chains $(TOP)/clock_scan_chains.txt \
 		--block ecr_tile=$(TILE)/final.v:$(TILE)/scan_chains.txt \
 		--extra sim/fakeram_256x128.sv --extra sim/fakeregfile_128x64.sv --work $(BUILD)/dft/top
 

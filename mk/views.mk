@@ -30,7 +30,7 @@ $(HANDOFF)/ecr_tile/ecr_tile.scan_chains.txt: $(TILE)/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/ecr_top/ecr_top.scan_chains.txt: $(TOP)/scan_chains.txt
+$(HANDOFF)/ecr_top/ecr_top.scan_chains.txt: $(TOP)/clock_scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -6,6 +6,7 @@ source $flow_dir/ecr_top/libraries.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/ecr_top/macro_clocks.tcl
+source $flow_dir/common/scan_procs.tcl
 read_db $build/placed.odb
 read_sdc constraints/ecr_top.func.sdc
 source $flow_dir/common/rc.tcl
@@ -19,9 +20,13 @@ set_wire_rc -clock -layer M5
 set macro_clock_pins [detach_macro_clocks {fakeram_256x128 fakeregfile_128x64}]
 
 # Build the tree behind the clock ports and every clock gate. The tiles'
-# clock pins count with the insertion delay of their timing views.
+# clock pins count with the insertion delay of their timing views. The tree
+# takes no skew on purpose, and later repairs keep it. The skew that the
+# tree builder and setup repair spent on late paths clocked the primitive
+# input's registers up to 60 ps late, and each of their bits then took hold
+# buffers.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -root_buf BUFx12_ASAP7_75t_R -sink_clustering_enable
+    -root_buf BUFx12_ASAP7_75t_R -sink_clustering_enable -max_skew 0
 
 # Read the constraints again, so that the port budgets count from the
 # registers' mean clock arrival of the built tree
@@ -38,10 +43,15 @@ delay_tile_clocks $tile_views/ecr_tile_SS.lib
 attach_macro_clocks $macro_clock_pins
 report_macro_clocks $macro_clock_pins
 
+# Stitch the chains again in clock order, latest first in 10 ps steps, so
+# that no scan link runs into a later clock and needs hold buffers
+scan_chains::restitch_by_clock [dict get $scan_plan ecr_top] $build/clock_scan_chains.txt 10 $scan_limit $scan_sync_pattern
+estimate_parasitics -placement
+
 # Repair setup at the slow corner, then hold at both, with a few ps in
 # hand for the routed wires
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 check_placement -verbose
 global_connect

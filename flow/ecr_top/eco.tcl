@@ -44,7 +44,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_hold 5
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]

@@ -20,13 +20,16 @@ global_route -guide_file $build/route.guide -congestion_iterations 100 \
     -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# Repair slew and load, then setup at the slow corner and hold at both, on
-# the routed estimates, and route again what the repairs moved. Hold aims
-# 15 ps past its limit, as at the tile, for detailed routing and extraction.
+# Repair slew and load, the scan enable's too, then setup at the slow
+# corner and hold at both, on the routed estimates, and route again what
+# the repairs moved. Hold aims 15 ps past its limit, as at the tile, for
+# detailed routing and extraction.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_hold 15
 detailed_placement
 global_route -end_incremental -guide_file $build/route.guide -congestion_report_file $build/congestion.rpt
 check_placement -verbose
