@@ -37,6 +37,13 @@ GATE_ENABLE_PIN = "ENA"
 GATE_OUTPUT_PIN = "GCLK"
 TOP_COUNT = 10
 
+# Kinds of end that hold buffers serve, in print order
+HOLD_END_KINDS = ("primitive input registers", "scan inputs", "other register data", "SRAM pins",
+                  "tile pins", "ports", "other cell inputs")
+SRAM_MASTERS = ("fakeram", "fakeregfile")
+TILE_MASTER = "ecr_tile"
+INPUT_REGISTERS = "u_writer.u_input."
+
 
 class RepairError(Exception):
     pass
@@ -615,6 +622,25 @@ def endpoint_group(layout, endpoint):
     return f"{instance}/{pin}"
 
 
+def hold_end_kind(layout, endpoint):
+    """Name the kind of end that a hold buffer serves."""
+    if endpoint[0] == "port":
+        return "ports"
+    instance, pin = endpoint
+    master = layout.components[instance]
+    if master.startswith(SRAM_MASTERS):
+        return "SRAM pins"
+    if master == TILE_MASTER:
+        return "tile pins"
+    if pin == "SI":
+        return "scan inputs"
+    if pin == "D" and instance.startswith(INPUT_REGISTERS):
+        return "primitive input registers"
+    if pin == "D":
+        return "other register data"
+    return "other cell inputs"
+
+
 def describe_driver(layout, driver):
     if driver is None:
         return "undriven"
@@ -742,6 +768,15 @@ def census(args):
     say(f"{'hold buffers':>12} {'endpoints':>9}  pin group")
     for group, (buffers, endpoints) in sorted(served.items(), key=lambda item: -len(item[1][0]))[:TOP_COUNT]:
         say(f"{len(buffers):>12} {len(endpoints):>9}  {group}")
+
+    # Count the hold buffers by the kind of end that they serve
+    kinds = collections.defaultdict(set)
+    for name in holds:
+        for endpoint in tracer.real_sinks(tracer.output_net(name)):
+            kinds[hold_end_kind(final, endpoint)].add(name)
+    say("hold buffers by the kind of end they serve (a buffer that serves several kinds counts in each)")
+    for kind in HOLD_END_KINDS:
+        say(f"{len(kinds[kind]):>12}  {kind}")
 
     # List the nets with the most design repair buffers, and the widest of them
     repairs = [name for name, master in final.components.items()
