@@ -81,3 +81,9 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Price power and drop over the workload run's full-load window, the times
+# of the bench's "INFO pixel_tests_per_cycle window" line in that run
+[power]
+from_ns = 457.682
+to_ns = 3242.858

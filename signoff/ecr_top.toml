@@ -65,3 +65,9 @@ reason = "toggle handshakes of the configuration and counter crossings, and the 
 scheme = "qualified"
 from = ["u_config.u_apb_registers.held_*", "u_config.u_counters.counter_snapshot"]
 reason = "held data, captured only after the synchronized toggle changes"
+
+# Price power and drop over the workload run's full-load window, the times
+# of the bench's "INFO pixel_tests_per_cycle window" line in that run
+[power]
+from_ns = 457.682
+to_ns = 3242.858
