@@ -114,7 +114,7 @@ $(TOP)/synth.inputs: $(RTL) tools/synth.tcl constraints/ecr_top.func.sdc $(TILE)
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(call synthesize,ecr_top,$(TOP),$(TILE)/views/ecr_tile_SS.lib)
 
-$(TOP)/floorplan.inputs: $(TOP)/synth.v $(COMMON) flow/ecr_top/setup.tcl flow/ecr_top/floorplan.tcl flow/ecr_top/power.tcl constraints/ecr_top.func.sdc $(TILE)/views/ecr_tile.lef FORCE
+$(TOP)/floorplan.inputs: $(TOP)/synth.v $(COMMON) flow/ecr_top/setup.tcl tools/layout_hooks.tcl flow/ecr_top/floorplan.tcl flow/ecr_top/power.tcl constraints/ecr_top.func.sdc $(TILE)/views/ecr_tile.lef FORCE
 	$(stamp)
 
 $(TOP)/floorplan.odb $(TOP)/floorplan.def &: $(TOP)/floorplan.inputs
@@ -133,7 +133,7 @@ top-place: $(TOP)/placed.def $(TOP)/placed.png
 
 # Top clock tree, with the SRAM clock pins moved onto the register tree and
 # the scan chains stitched again in clock order
-TOP_STAGE := $(COMMON) flow/ecr_top/libraries.tcl constraints/ecr_top.func.sdc $(TILE)/views/ecr_tile_SS.lib $(TILE)/views/ecr_tile_FF.lib
+TOP_STAGE := $(COMMON) tools/layout_hooks.tcl flow/ecr_top/libraries.tcl constraints/ecr_top.func.sdc $(TILE)/views/ecr_tile_SS.lib $(TILE)/views/ecr_tile_FF.lib
 
 $(TOP)/clock.inputs: $(TOP)/placed.def $(TOP_STAGE) flow/ecr_top/clock.tcl flow/ecr_top/macro_clocks.tcl FORCE
 	$(stamp)

@@ -7,6 +7,7 @@ source $flow_dir/common/checks.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/ecr_top/macro_clocks.tcl
 source $flow_dir/common/scan_procs.tcl
+source $flow_dir/../tools/layout_hooks.tcl
 read_db $build/placed.odb
 read_sdc constraints/ecr_top.func.sdc
 source $flow_dir/common/rc.tcl
@@ -26,7 +27,7 @@ set macro_clock_pins [detach_macro_clocks {fakeram_256x128 fakeregfile_128x64}]
 # input's registers up to 60 ps late, and each of their bits then took hold
 # buffers.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -root_buf BUFx12_ASAP7_75t_R -sink_clustering_enable -max_skew 0
+    -root_buf BUFx12_ASAP7_75t_R -sink_clustering_enable {*}$hook_tree_options
 
 # Read the constraints again, so that the port budgets count from the
 # registers' mean clock arrival of the built tree

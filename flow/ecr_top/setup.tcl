@@ -20,4 +20,5 @@ source $flow_dir/common/rc.tcl
 
 # Keep repair to the kit's slew, load and fanout limits, without the router's
 # extra cures of nets that neighbours could throw
-set_signoff_parts -noise_cures 0
+source $flow_dir/../tools/layout_hooks.tcl
+hook_top_repair
