@@ -297,17 +297,25 @@ proc scan_chains::order_by_clock {chain bucket} {
 }
 
 # Return the pin nearest the chain's last flop on the way to the output
-# port, through the port's buffers: a buffer's input, or the port itself
+# port: the input of the port's buffers, or the port itself. The walk stops
+# at a net that feeds anything else, since a buffer that also drives logic
+# must stay on its own flop.
 proc scan_chains::tail_pin {out_port} {
     set tail [[ord::get_db_block] findBTerm $out_port]
     set net [$tail getNet]
     while {1} {
+        set loads [llength [$net getBTerms]]
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal]} {
+                incr loads
+            }
+        }
         set pin [driver $net]
         if {$pin eq "NULL"} {
             error "scan: no driver on the way to $out_port"
         }
         set inst [$pin getInst]
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {$loads != 1 || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
             return $tail
         }
         set tail [$inst findITerm A]
