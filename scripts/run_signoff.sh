@@ -54,6 +54,10 @@ step ecr_tile signoff_level ecr_tile
     step floorplan-top make floorplan-check-top
     step views make views
     step views-check make views-check
+    step equivalence-tile make equivalence-tile
+    step equivalence-top make equivalence-top
+    step repair-buffers make repair-buffers
+    step hold-on-setup make hold-on-setup
 ) > "$logs/checks.out" 2>&1 &
 checks=$!
 step ecr_top signoff_level ecr_top
@@ -63,11 +67,12 @@ cat "$logs/checks.out"
 # Run the checks that read the sign-off runs' netlists, parasitics and reports
 step flat-timing make flat-timing
 step ir-summed make ir-summed
+step record-bus make record-bus
 
 # Report every step
 echo "signoff: summary"
 sed 's/^/  /' "$summary"
-if grep -q ' FAIL ' "$summary" || [ "$(wc -l < "$summary")" -ne 15 ]; then
+if grep -q ' FAIL ' "$summary" || [ "$(wc -l < "$summary")" -ne 20 ]; then
     echo "signoff: FAIL"
     exit 1
 fi
