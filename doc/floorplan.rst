@@ -199,6 +199,35 @@ on M4 and M6 with room for the grid's M6 rails and the top's own logic. The
 global route is tightest where each copy of the bus turns from the hub into
 the strip, and beside the second store pair's logic column (``014-outline``).
 
+Record broadcast
+~~~~~~~~~~~~~~~~
+
+Each record bit leaves one launch register in the hub and fans out along
+the strip to the four tiles on its side, 238 um on average and up to 356 um
+from the register to its farthest tile pin. Its repeaters are those of the
+setup repair at placement and the tree stages, not of a crosstalk rule. In
+the release 1.1 layout (``make record-bus``, run ``018-repair-load``) the
+552 bits carry 1,857 repeaters, 3.4 a bit on average and at most 8, about
+46 um apart on average and at most 128 um. The edge at the farthest tile
+pin of a bit is at most 231 ps, and at any record pin at most 258 ps, within
+the kit's 320 ps. Release 1.0 had 5,292 repeaters on the bus, 21 um apart,
+because the router's crosstalk cures sharpened every edge into or over the
+tiles to about 71 ps.
+
+Those cures are turned off at the top. No limit of the specification or the
+sign-off asks for them, and the bus is synchronous data that every tile
+captures on the edge after launch, with at least +83.6 ps of setup slack at
+a record pin. A neighbour's push of a few picoseconds fits in that, and a
+glitch settles before the capture edge. Slew, load and fanout are still
+repaired to the kit's limits. The sign-off has no crosstalk analysis, so
+the integration notes give the bus's exposure for the chip team.
+
+The tile closes with its record inputs 300 ps after its registers' mean
+clock. The top delivers them up to 574.6 ps after that mean, and release 1.0
+delivered them at 623.0 ps. The sign-off times the top against the tile's
+own timing view, where these pins meet setup. The miss is open as
+``record_budget`` (``018-repair-load``).
+
 Power grid
 ----------
 
@@ -441,18 +470,20 @@ Each level's tree is built from BUFx4 to BUFx12 buffers, with clock wires
 priced on M5. The tile's tree has 164 buffers for 2,222 flops and 373 clock
 gates, with a latency of 224 to 239 ps and 15 ps of skew. At the top the tree
 builder counts each tile's clock pin with the insertion delay of the tile's
-timing view, 195 ps. The top's tree has 1,035 buffers on ``core_clk`` and 96
-on ``apb_clk``. These figures are the tree builder's, from the clock stages of
-run ``014-outline``.
+timing view, 195 ps. The top's tree is built without skew on purpose, and the
+later timing repairs keep it. Left free, the tree builder and the setup
+repair spent skew on late paths and clocked the primitive input's registers
+up to 60 ps after the mean, where each of their bits then took hold buffers
+(``018-repair-load``). The top's tree has 553 buffers on ``core_clk`` and 84
+on ``apb_clk``, from the clock stage of release 1.1.
 
-The tree builder still clocked some tiles 16 to 24 ps before the mean of the
-top's own registers, and their ``cov_ready`` inputs then missed the top's
-budget. After the tree, each tile's clock gets a chain of buffers after its
-gate until the tile's clock pin plus the insertion delay of its view lands on
-that mean (``delay_tile_clocks`` in ``flow/ecr_top/macro_clocks.tcl``).
+Each tile's clock can get a chain of buffers after its gate until the tile's
+clock pin plus the insertion delay of its view lands on the mean of the
+top's own registers (``delay_tile_clocks`` in
+``flow/ecr_top/macro_clocks.tcl``). The balanced tree needs none.
 
-.. list-table:: Tile clocks in run ``014-outline`` (slow corner, late edge,
-   registers' mean 508.3 ps)
+.. list-table:: Tile clocks in release 1.1 (slow corner, late edge,
+   registers' mean 481.4 ps)
    :header-rows: 1
    :widths: 25 20 20 35
 
@@ -461,28 +492,13 @@ that mean (``delay_tile_clocks`` in ``flow/ecr_top/macro_clocks.tcl``).
      - Delay buffers
      - Pin plus insertion against the mean (ps)
    * - 0 to 3
-     - 318.0 to 323.3
+     - 297.9 to 304.3
      - 0
-     - +4.7 to +10.0
-   * - 4
-     - 306.6
+     - +11.5 to +17.9
+   * - 4 to 7
+     - 281.9 to 292.6
      - 0
-     - -6.6
-   * - 5
-     - 322.2
-     - 0
-     - +8.9
-   * - 6
-     - 330.0
-     - 1
-     - +16.7
-   * - 7
-     - 338.6
-     - 1
-     - +25.3
-
-Without its buffer, tile 6 landed 24.0 ps and tile 7 19.8 ps before the mean.
-One buffer moves a tile by 40 to 45 ps, so those two now land after it.
+     - -4.4 to +6.2
 
 The SRAM clock pins come off the net before the tree is built, because the
 tree builder would put them on a macro tree of their own. After the tree,
@@ -490,15 +506,14 @@ each SRAM gets a clock buffer of its own beside its pins. Its feed may be any
 ungated net of the tree that drives other tree buffers. The stage takes the
 nearest one, within 30 um if one serves, that brings the buffer's output 20 to
 40 ps ahead of the earliest register that drives the SRAM, and otherwise the
-one closest to 30 ps ahead. Offered only the nets that feed the leaf buffers,
-the bin table's regfiles were clocked 10 to 20 ps after their registers. A
-macro's clock pin loads about 25 fF, so hanging it on a leaf net slowed the
-leaf by up to 250 ps, and a far feed gave the buffer's input a 360 ps slew.
-The stage prints each SRAM's clock arrival against its driving registers and
-the hold buffers on each macro's inputs.
+one within reach closest to 30 ps ahead. A macro's clock pin loads about
+25 fF, so hanging it on a leaf net slowed the leaf by up to 250 ps, and a far
+feed gave the buffer's input a 360 ps slew. The stage prints each SRAM's
+clock arrival against its driving registers and the hold buffers on each
+macro's inputs.
 
-.. list-table:: SRAM clocks in run ``014-outline`` (slow corner, late edge,
-   after the tree's repair)
+.. list-table:: SRAM clocks in release 1.1 (slow corner, late edge, after
+   the tree's repair)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -506,22 +521,20 @@ the hold buffers on each macro's inputs.
      - Clock against earliest driving register
      - Hold buffers on inputs, after the tree and after global route
    * - Record store, all eight SRAMs
-     - 27 to 32 ps ahead
-     - 1, 21
-   * - Bin table regfiles 0 and 2
-     - 26 ps ahead
-     - 0, 10 (all four regfiles)
+     - 26 to 38 ps ahead
+     - 1, 30
    * - Bin table regfiles 1 and 3
-     - 80 ps ahead
+     - 26 to 27 ps ahead
+     - 94, 221 (all four regfiles)
+   * - Bin table regfiles 0 and 2
+     - 99 to 101 ps after
      -
 
-Every SRAM is clocked ahead of its earliest driving register, as the plan
-asks. Regfiles 1 and 3, the upper one of each column, arrive 80 ps ahead,
-outside the window, because no tree net within reach of them gave an arrival
-inside it. The routed top meets setup and hold with
-+27.7 ps and +12.1 ps after the ECO (the flow's figures at the slow corner),
-and the 31 hold buffers at the macros stand against about 8,400 that the
-review's finding R5 counted for macros clocked by a tree of their own.
+Regfiles 0 and 2 are clocked after their earliest driving register, because
+no tree net within 30 um of them arrives early enough in the balanced tree.
+Their inputs take hold buffers instead. The routed top meets setup and hold
+with +10.9 ps and +14.8 ps after the ECO (the flow's figures at the slow
+corner).
 
 Scan
 ----
@@ -532,6 +545,15 @@ enable and every clock gate's test pin from ``scan_en``. After global
 placement the chains are stitched by place: the flops of one clock are split
 into upright stripes from west to east, and each chain runs up and down its
 stripe in bands of eight rows. No chain ends on a synchronizer's first stage.
+
+At the top the clock stage stitches each chain again once the tree is built.
+A chain keeps its ports and its flops, and takes them by leaf clock net, each
+net's flops together in place order, with the nets latest first in 10 ps
+steps of their arrival. A link inside one leaf net shares the whole clock
+path and needs no hold delay. A link between nets runs into a net clocked no
+later than one step after. Scan inputs then took 529 hold buffers, against
+2,449 when the chains ran by place alone (``018-repair-load``). The chain
+order of the top is in ``build/ecr_top/clock_scan_chains.txt``.
 
 .. list-table:: Chains
    :header-rows: 1

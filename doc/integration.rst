@@ -280,10 +280,12 @@ functional mode.
      - ``scan_in[63]``, ``scan_out[63]``
 
 That is 25,280 flops, 2,222 in each tile and 7,504 in the top. The chains
-are stitched by place after global placement, so their order comes from the
-layout. The place stage of each level writes its order file with
-``flow/common/scan_chains.tcl``, as ``build/ecr_tile/scan_chains.txt`` and
-``build/ecr_top/scan_chains.txt``. Each chain has a header line with its
+are stitched by place after global placement, and the top's again by leaf
+clock net after its clock tree, so their order comes from the layout. The
+tile's place stage writes its order file as ``build/ecr_tile/scan_chains.txt``
+(``flow/common/scan_chains.tcl``), and the top's clock stage writes
+``build/ecr_top/clock_scan_chains.txt`` (``flow/common/scan_procs.tcl``).
+The hand-off gives both as ``LEVEL.scan_chains.txt``. Each chain has a header line with its
 index, input port, output port, clock, length and inversion parity, followed
 by its flops by instance name from input to output. The tile's file holds
 for all eight tiles, and at the top chain j of tile k runs from
@@ -337,14 +339,24 @@ Every figure that rests on the SRAM views is an estimate, as `SRAMs`_ says,
 and the GDS holds no SRAM layout.
 
 The delivered databases are those that ``make signoff`` rebuilt from a clean
-checkout of commit e467ea1 (run ``015-signoff``), where both levels pass
-every check of the sign-off command and every project check. Release 1.0 in
-the README gives the release runs' verdicts. These limits stand:
+checkout of the release 1.1 commit (run ``019-signoff``), where both levels
+pass every check of the sign-off command and every project check. Release
+1.1 in the README gives the release runs' verdicts. These limits stand:
 
-* The sign-off command prices power and static drop over the whole workload
-  run, so its tiles draw about 3.5 mW against 4.5 mW in the full-load window.
-  The summed drop of ``make ir-summed`` takes the full-load window at 1.25
-  times its power, which is the figure to judge against the 3% limit.
+* The sign-off has no crosstalk analysis, and the top's router was set to
+  leave crosstalk alone (``018-repair-load``). The record bus is the largest
+  exposure. Its 552 bits run side by side on neighbouring tracks at each
+  layer's least spacing: 13.9 mm of such runs on M2, 11.8 mm on M4 and
+  17.6 mm on M6, with the longest single run 62 um on M6, 41 um on M4 and
+  42 um on M2 (``make record-bus``). The pitches are 36 nm on M2 and M3, 48 nm
+  on M4 and M5 and 64 nm on M6 and M7, at half-pitch spacing. The bus is
+  synchronous data with at least +83.6 ps of setup slack at a tile pin.
+* The record broadcast reaches the tiles up to 574.6 ps after the top
+  registers' mean clock, where each tile closed with its record inputs at
+  300 ps (open item ``record_budget``). The top's sign-off times these pins
+  by the tile's own timing view, where they meet setup.
+* Bin table regfiles 0 and 2 are clocked about 100 ps after their earliest
+  driving register, and their inputs carry hold buffers instead.
 * The scan shift simulation of ``make scan-check-top`` runs without delays.
   Shift hold is judged by the sign-off's timing in the shift mode.
 * The hand-off SPEF and Liberty views come from the router's extraction.
