@@ -206,24 +206,24 @@ Each record bit leaves one launch register in the hub and fans out along
 the strip to the four tiles on its side, 238 um on average and up to 356 um
 from the register to its farthest tile pin. Its repeaters are those of the
 setup repair at placement and the tree stages, not of a crosstalk rule. In
-the release 1.1 layout (``make record-bus``, run ``018-repair-load``) the
+the release 1.1 layout (``make record-bus`` in run ``019-signoff``) the
 552 bits carry 1,857 repeaters, 3.4 a bit on average and at most 8, about
 46 um apart on average and at most 128 um. The edge at the farthest tile
-pin of a bit is at most 231 ps, and at any record pin at most 258 ps, within
+pin of a bit is at most 210 ps, and at any record pin at most 236 ps, within
 the kit's 320 ps. Release 1.0 had 5,292 repeaters on the bus, 21 um apart,
 because the router's crosstalk cures sharpened every edge into or over the
 tiles to about 71 ps.
 
 Those cures are turned off at the top. No limit of the specification or the
 sign-off asks for them, and the bus is synchronous data that every tile
-captures on the edge after launch, with at least +83.6 ps of setup slack at
+captures on the edge after launch, with at least +123.7 ps of setup slack at
 a record pin. A neighbour's push of a few picoseconds fits in that, and a
 glitch settles before the capture edge. Slew, load and fanout are still
 repaired to the kit's limits. The sign-off has no crosstalk analysis, so
 the integration notes give the bus's exposure for the chip team.
 
 The tile closes with its record inputs 300 ps after its registers' mean
-clock. The top delivers them up to 574.6 ps after that mean, and release 1.0
+clock. The top delivers them up to 559.6 ps after that mean, and release 1.0
 delivered them at 623.0 ps. The sign-off times the top against the tile's
 own timing view, where these pins meet setup. The miss is open as
 ``record_budget`` (``018-repair-load``).
@@ -585,7 +585,7 @@ routing-layer settings to this plan. Slack is the sign-off's, on extracted
 wires, at the slow corner for setup and the worst corner for hold, with 5%
 derates and the locked uncertainty.
 
-.. list-table:: Routed levels (run ``015-signoff``)
+.. list-table:: Routed levels (run ``019-signoff``)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -595,23 +595,23 @@ derates and the locked uncertainty.
      - Note
    * - Placed cells
      - 13,611
-     - 53,777
+     - 39,508
      - taps and fill aside
    * - Utilization
      - 65.3% of its core
-     - 79.3% of its core with tiles and SRAMs
+     - 76.9% of its core with tiles and SRAMs
      - sign-off's placement figure
    * - SLVT share
      - 11.6%
-     - 24.5%
+     - 18.7%
      - limit 35%
    * - Setup WNS, functional mode at SS
      - +24.8 ps
-     - +10.3 ps
+     - +4.0 ps
      -
    * - Hold WNS, at FF
      - +12.7 ps
-     - +10.5 ps
+     - +13.8 ps
      -
    * - Router violations
      - 0
@@ -622,5 +622,5 @@ derates and the locked uncertainty.
      - pass
      - ``make floorplan-check``, ``make floorplan-check-top``
 
-On the placed layouts, the top's placed cells fill 57.5% of its own core area
+On the placed layouts, the top's placed cells fill 56.1% of its own core area
 and the tile's 61.0% of its core, against 52% and 58% at the least.

@@ -350,8 +350,8 @@ pass every check of the sign-off command and every project check. Release
   17.6 mm on M6, with the longest single run 62 um on M6, 41 um on M4 and
   42 um on M2 (``make record-bus``). The pitches are 36 nm on M2 and M3, 48 nm
   on M4 and M5 and 64 nm on M6 and M7, at half-pitch spacing. The bus is
-  synchronous data with at least +83.6 ps of setup slack at a tile pin.
-* The record broadcast reaches the tiles up to 574.6 ps after the top
+  synchronous data with at least +123.7 ps of setup slack at a tile pin.
+* The record broadcast reaches the tiles up to 559.6 ps after the top
   registers' mean clock, where each tile closed with its record inputs at
   300 ps (open item ``record_budget``). The top's sign-off times these pins
   by the tile's own timing view, where they meet setup.

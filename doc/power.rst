@@ -22,7 +22,7 @@ Results
        one RC extraction for all corners.
    * - Layout
      - The routed netlists of both levels, the tile's in all eight places.
-       Their recorded sources were last changed at commit 7e12ef9 and match
+       Their recorded sources were last changed at commit 7bda0d2 and match
        the checkout.
    * - Activity
      - The bench's ``workload``, ``idle`` and ``binning`` runs, simulated on
@@ -32,9 +32,9 @@ Results
      - Full load: from the first to the last edge at which all eight coverage
        ports transfer. Idle and binning only: the run's stretch.
    * - Commit
-     - e467ea1, in the clean checkout of ``make signoff`` (run ``015-signoff``)
+     - 4941e9f, in the clean checkout of ``make signoff`` (run ``019-signoff``)
 
-.. list-table:: Power of the three runs (``make power-table`` at commit e467ea1, run ``015-signoff``)
+.. list-table:: Power of the three runs (``make power-table`` at commit 4941e9f, run ``019-signoff``)
    :header-rows: 1
 
    * - Run
@@ -49,36 +49,42 @@ Results
    * - Full load
      - 3,064
      - 35.92
-     - 11.50
-     - 47.43
+     - 10.20
+     - 46.13
      - reference
      - 8.22
      - 2.54
-     - 58.2
+     - 56.9
    * - Idle
      - 4,000
      - 0.27
-     - 4.89
-     - 5.16
-     - 10.9% (at most 15%)
+     - 5.05
+     - 5.33
+     - 11.5% (at most 15%)
      - 0.00
      - 0.00
-     - 5.2
+     - 5.3
    * - Binning only
      - 2,884
      - 0.27
-     - 9.13
-     - 9.40
-     - 19.8% (at most 30%)
+     - 8.49
+     - 8.76
+     - 19.0% (at most 30%)
      - 1.40
      - 0.78
-     - 11.6
+     - 10.9
 
 Both ratios are of standard-cell power alone, as the limits are, and both
-pass, at 10.88% and 19.82%. At full load each tile takes 4.46 to 4.52 mW. In
+pass, at 11.55% and 19.00%. At full load each tile takes 4.46 to 4.52 mW. In
 the idle and binning-only runs each tile takes 0.03 mW, all of it leakage,
-because its clock is stopped. At idle the top's own cells take 4.89 mW, the
+because its clock is stopped. At idle the top's own cells take 5.05 mW, the
 clock tree's buffers included, since ``core_clk`` runs on.
+
+Release 1.0 had 11.50 mW in the top's own cells at full load, 47.43 mW of
+standard cells in all, and ratios of 10.88% and 19.82% (run ``015-signoff``).
+Release 1.1 removed 13,571 of the top's repair buffers (``018-repair-load``),
+which took the top's own cells to 10.20 mW at full load. At idle the top's
+own cells rose from 4.89 to 5.05 mW. That rise was not traced to a cause.
 
 The earlier figure of 47.0 mW from ``make power-ratio`` came from a netlist
 run whose clock the cell models' 10 ps precision had slowed to 0.910 ns, and

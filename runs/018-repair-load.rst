@@ -24,7 +24,7 @@ that need no aim (resets, inputs of blocks and wires over hardened blocks).
 The top turns them off before its first stage, in the hook of ``tools/``.
 Repair keeps the kit's slew, load and fanout limits. The record bus is
 synchronous data on ``core_clk``, launched and captured on the same edge,
-and its worst setup slack at a tile pin is +83.6 ps in the final layout.
+and its worst setup slack at a tile pin is +123.7 ps in the final layout.
 A push of a few picoseconds from a neighbour fits in that, and a glitch
 settles before the capture edge. The sign-off has no crosstalk analysis,
 so the bus's exposure is written down in the integration notes.
@@ -192,7 +192,11 @@ Record budget
 -------------
 
 Each tile closes with its record inputs 300 ps after its registers' mean
-clock. ``make record-bus`` measures the top's delivery against that budget.
+clock. ``make record-bus`` measures the top's delivery against that budget,
+on the sign-off run's parasitics where a sign-off run stands, else on the
+layout's own extraction. Release 1.0 and the final layout were measured on
+the sign-off's (runs ``015-signoff`` and ``019-signoff``), and the tries on
+their own. On its own extraction the final layout reads 574.6 ps.
 
 .. list-table:: Latest record arrival at a tile pin after the registers'
    mean clock (slow corner)
@@ -205,7 +209,7 @@ clock. ``make record-bus`` measures the top's delivery against that budget.
      - 623.0
      - 23,273
    * - Final
-     - 574.6
+     - 559.6
      - 9,702
    * - ``x9``: a flow-only limit of 270 ps from the launch register's clock
      - 342.6
@@ -222,6 +226,6 @@ Release 1.0 missed the budget too. Meeting it took the record bus from
 1,690 to 2,851 repeaters in ``x9`` and still missed by 43 ps, and the buffer
 target then failed. In ``x11`` only 54 of the 92 launch gates found an
 earlier feed within reach, and the routed top kept 56 shorts. The sign-off times these pins by the tile's own model,
-with +83.6 ps of setup slack at the worst one. The miss stays open as
+with +123.7 ps of setup slack at the worst one. The miss stays open as
 ``record_budget`` in ``tb/pending``, the project's one list of open items,
 which the lock holds and the sign-off reads.
