@@ -12,19 +12,18 @@ the slow corner and hold at both.
 Crosstalk cures on the global route
 -----------------------------------
 
-Release 1.0's global-route log names the class::
-
-   [INFO RSZ-9972] Found 10450 net(s) into or over blocks that need sharper edges.
-   [WARNING RSZ-9976] Among hardened blocks, switching neighbours may throw wires with edges over 71.263.
-
-These are the router's own cures of nets that switching neighbours could
-throw, at about a fifth of the kit's 320 ps slew limit. The router's help
+Release 1.0's global-route log names the class (excerpt in
+``tools/logs/ecr_top_grt_release_1.0.txt``). Its repair found 10,450 nets
+into or over the tiles that it held to need sharper edges, and warned of
+wires whose edges exceed 71.263 ps among hardened blocks with switching
+neighbours. These are the router's own cures of nets that switching
+neighbours could throw, at about a fifth of the kit's 320 ps slew limit. The router's help
 files them under its sign-off aim, and its setting for them can end those
 that need no aim (resets, inputs of blocks and wires over hardened blocks).
 The top turns them off before its first stage, in the hook of ``tools/``.
 Repair keeps the kit's slew, load and fanout limits. The record bus is
-synchronous data on ``core_clk``, launched and captured on the same edge,
-and its worst setup slack at a tile pin is +123.7 ps in the final layout.
+synchronous data on ``core_clk``, launched on one edge and captured on the
+next, and its worst setup slack at a tile pin is +123.7 ps in the final layout.
 A push of a few picoseconds from a neighbour fits in that, and a glitch
 settles before the capture edge. The sign-off has no crosstalk analysis,
 so the bus's exposure is written down in the integration notes.
