@@ -183,3 +183,28 @@ own area.
      - as ``016-release``
      - as ``016-release``
      - as ``016-release``
+   * - ``018-repair-load``
+     - the top's repair load fixed at its causes: 9,702 buffers kept, from
+       23,273
+     - +10.9 (flow)
+     - 0
+     - +14.8 (flow)
+     - 6,095 tracks over the adjusted capacity, none short
+     - 0
+     - as ``019-signoff``
+   * - ``019-signoff``
+     - release 1.1 signed off by ``make signoff`` from a clean checkout
+     - +4.0
+     - 0
+     - +13.8
+     - 6,095 tracks over the adjusted capacity, none short
+     - 0
+     - 6,029 um2 of top cells, 76.9% of the core with tiles and SRAMs
+   * - ``020-release``
+     - release runs of both levels passed
+     - +4.0
+     - 0
+     - +13.8
+     - as ``019-signoff``
+     - 0
+     - as ``019-signoff``
