@@ -199,6 +199,16 @@ on M4 and M6 with room for the grid's M6 rails and the top's own logic. The
 global route is tightest where each copy of the bus turns from the hub into
 the strip, and beside the second store pair's logic column (``014-outline``).
 
+.. image:: images/ecr_top_congestion.png
+   :alt: Overflowing gcell edges of the release 1.1 top's last global route,
+         in the strip at the hub's east end and beside the store's south end
+
+In release 1.1 the last global route (``make congestion-map`` on the layout
+of run ``019-signoff``) overflows 3,048 gcell edges, most of them in the
+strip at the hub's east end, worst at (260.5, 6.8) um with a
+demand of 167% of capacity, beside the store's south end. Detailed routing
+leaves no violation.
+
 Record broadcast
 ~~~~~~~~~~~~~~~~
 
