@@ -204,7 +204,7 @@ the strip, and beside the second store pair's logic column (``014-outline``).
          in the strip at the hub's east end and beside the store's south end
 
 In release 1.1 the last global route (``make congestion-map`` on the layout
-of run ``019-signoff``) overflows 3,048 gcell edges, most of them in the
+of run ``019-signoff``) overflows 3,048 gcell edges, with a cluster in the
 strip at the hub's east end, worst at (260.5, 6.8) um with a
 demand of 167% of capacity, beside the store's south end. Detailed routing
 leaves no violation.
