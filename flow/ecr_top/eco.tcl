@@ -36,15 +36,61 @@ proc net_pins {} {
 }
 
 # Repair setup and hold on the extracted wires, then legalize with every
-# cell that kept its master locked, so that only new and resized cells move
+# cell that kept its master locked, so that only new and resized cells move.
+# Setup aims 20 ps past its limit, since flat timing over the tiles reads
+# some of the top's paths 7 ps worse than the top alone.
 set before [net_pins]
 set masters [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
-repair_hold 5
+repair_timing -setup -setup_margin 20
+repair_hold 15
+
+# Take out the hold cells that the extracted wires show unneeded, on paths
+# within 30 ps of their setup limit, while every end behind a cell keeps
+# 15 ps of hold. Hold repair at global route put delay cells on the replay
+# command port's paths, where the routed wires later gave those ends 40 ps
+# of hold to spare.
+set trim_setup 30
+set trim_hold 15
+
+# List the candidates, worst setup first
+set candidates {}
+foreach cell [get_cells hold*] {
+    set name [get_full_name $cell]
+    set slack [get_property [get_pins $name/Y] slack_max]
+    if {$slack < $trim_setup} {
+        lappend candidates [list $slack $name]
+    }
+}
+
+# Take out each cell whose ends can spare its delay
+set trimmed {}
+foreach candidate [lsort -real -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    set output [get_pins $name/Y]
+    set input [get_pins $name/A]
+    if {[get_property $output slack_max] >= $trim_setup} {
+        continue
+    }
+    set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                         [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    set left [expr {[get_property $output slack_min] - $delay}]
+    if {$left >= $trim_hold} {
+        remove_buffers [get_cells $name]
+        lappend trimmed $name
+        puts [format "eco: took out %s, setup %.1f ps, hold left %.1f ps" $name [lindex $candidate 0] $left]
+    } else {
+        puts [format "eco: kept %s, setup %.1f ps, hold left %.1f ps" $name [lindex $candidate 0] $left]
+    }
+}
+puts "eco: [llength $candidates] hold cells on paths within $trim_setup ps of setup, [llength $trimmed] taken out"
+report_worst_slack -max
+report_worst_slack -min
+
+# Legalize the new and resized cells alone
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
