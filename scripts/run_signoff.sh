@@ -28,9 +28,15 @@ step() {
     return $status
 }
 
+# Judge with the release bars too when SIGNOFF_RELEASE is 1
+release=()
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+    release=(--release)
+fi
+
 # Pass a sign-off run only on its PASS verdict, since OPEN and PARTIAL exit 0
 signoff_level() {
-    signoff run "signoff/$1.toml" --out "$build/signoff/$1"
+    signoff run "signoff/$1.toml" --out "$build/signoff/$1" "${release[@]}"
     local status=$?
     [ $status -eq 0 ] && grep -q "^SIGNOFF PASS $1" "$logs/$1.log"
 }
