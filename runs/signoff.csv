@@ -17,16 +17,16 @@ ecr_tile,wire_length_um,66293.5
 ecr_top,bench_pixel_tests_per_cycle,512
 ecr_top,bench_replay_latency_cycles,10
 ecr_top,bench_small_bin_pixel_tests_per_cycle,512
-ecr_top,cell_area_um2,6159.79
+ecr_top,cell_area_um2,6215.66
 ecr_top,core_area_um2,60259.5
 ecr_top,die_area_um2,60973.9
 ecr_top,excepted_endpoints,1168
 ecr_top,exceptions,18
-ecr_top,hold_slack_ns,0.0136
+ecr_top,hold_slack_ns,0.01459
 ecr_top,max_delays_ns,0.909
 ecr_top,period_ns,0.909
-ecr_top,power_mw,142.478
-ecr_top,setup_slack_ns,0.01708
+ecr_top,power_mw,142.491
+ecr_top,setup_slack_ns,0.030514
 ecr_top,synth_cells,29671
 ecr_top,timed_endpoints,41114
-ecr_top,wire_length_um,572756
+ecr_top,wire_length_um,573694
