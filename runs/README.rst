@@ -208,3 +208,47 @@ own area.
      - as ``019-signoff``
      - 0
      - as ``019-signoff``
+   * - ``021-record-bus``
+     - the record bus designed at the hub's ends; latest record pin 252.7 ps
+       after the mean on the layout's own parasitics, from 559.6
+     - as ``022-signoff``
+     - as ``022-signoff``
+     - as ``022-signoff``
+     - as ``022-signoff``
+     - as ``022-signoff``
+     - as ``022-signoff``
+   * - ``022-signoff``
+     - release 1.2 layouts signed off with ``--record``, project checks one
+       make target at a time
+     - +17.1
+     - 0
+     - +13.6
+     - 3,373 overflowing gcell edges
+     - 0
+     - 6,160 um2 of top cells, 77.2% of the core with tiles and SRAMs
+   * - ``023-release``
+     - release runs of both levels passed on the build of ``022-signoff``
+     - +17.1
+     - 0
+     - +13.6
+     - as ``022-signoff``
+     - 0
+     - as ``022-signoff``
+   * - ``024-eco-hold``
+     - hold cells taken off the replay command paths in the top's ECO; 0
+       hold buffers within 30 ps of setup, from 62
+     - +30.5
+     - 0
+     - +14.6
+     - as ``022-signoff``
+     - 0
+     - 6,216 um2 of top cells
+   * - ``025-release``
+     - release 1.2 signed off by ``make signoff SIGNOFF_RELEASE=1`` from a
+       clean checkout
+     - +30.5
+     - 0
+     - +14.6
+     - as ``022-signoff``
+     - 0
+     - 6,216 um2 of top cells
