@@ -339,7 +339,7 @@ Every figure that rests on the SRAM views is an estimate, as `SRAMs`_ says,
 and the GDS holds no SRAM layout.
 
 The delivered databases are those that ``make signoff`` rebuilt from a clean
-checkout of the release 1.2 commit (run ``022-signoff``). Release 1.2 in the
+checkout of the release 1.2 commit (run ``025-release``). Release 1.2 in the
 README gives the verdicts of both levels and of every project check. These
 limits stand:
 
@@ -355,9 +355,6 @@ limits stand:
   107 um. The bus is synchronous data with at least +284.0 ps of setup slack
   at a tile pin, and lands at most 252.7 ps after the mean against the
   tiles' 300 ps budget, on the layout's own parasitics.
-* 62 hold buffers stand on paths within 30 ps of their setup limit, most on
-  the replay command port's paths into the dispatcher (open item
-  ``hold_on_setup``).
 * The scan shift simulation of ``make scan-check-top`` runs without delays.
   Shift hold is judged by the sign-off's timing in the shift mode.
 * The hand-off SPEF and Liberty views come from the router's extraction,
