@@ -260,7 +260,8 @@ on M2 and M4. The layer shares below are measured, not planned.
      - Measured
    * - Latest arrival at a record pin after the mean clock
      - 166.0 ps at global placement, ideal clock
-     - 252.7 ps, and 246.4 ps on the sign-off's parasitics (``022-signoff``)
+     - 252.7 ps, and 246.4 ps on the sign-off's parasitics (``022-signoff``);
+       248.0 ps on the release layout after the top's ECO (``025-release``)
    * - Slowest edge at a farthest pin
      - 141.8 ps at any pin, global placement
      - 82.4 ps (247.6 ps at any pin)
@@ -312,7 +313,10 @@ the figure less the budget for early data. A negative margin, a pin without
 a figure, a line of the constraints that the check can't read and a missing
 file each fail it. A record pin that leads to no register in the tile has no
 check in its view and is listed apart. The figures below are from the
-release 1.2 layout, timed on the sign-off's parasitics (run ``022-signoff``). On release 1.1 every late
+release 1.2 layout before the top's last ECO change, timed on the sign-off's
+parasitics (run ``022-signoff``). On the release layout (run ``025-release``)
+every group stays within its budget, with the least margins 12.3 ps early at
+the record pins and 21.0 ps late at ``cov_ready``. On release 1.1 every late
 port group missed, by up to 259.6 ps at the record pins and 175.3 ps at
 ``scan_in``.
 
