@@ -6,6 +6,9 @@ requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second review worked the binning and replay
 protocol through in the same way (cases S1 to S5). Changes to the
 architecture after release 1.1 are listed in the same form, from row A1.
+The cases E1 to E5 were found by working the clear-on-snapshot change of
+release 1.3 through the release 1.2 RTL and layout before the change was
+made.
 Every fix below is in the plan, in *Coverage recorder interface* or in
 *Coverage recorder specification*. A row is closed when the test or run that
 covers it passes.
@@ -208,3 +211,67 @@ placements.
        coverage and mutants, run again on the narrowed port. The tile's
        structure check runs with no unread input allowed.
      - closed (``022-signoff``)
+   * - E1
+     - An APB reset makes a hidden copy. The reset returns
+       ``snapshot_request`` to 0 while the core's ``snapshot_acknowledge``
+       keeps its phase. After an odd number of snapshots the core sees a new
+       request and copies. With clear on snapshot held in the core, every
+       counter restarts and the APB side never loads the copy, so the events
+       since the last snapshot reach no reading. A snapshot in flight when
+       the reset falls loses its events the same way.
+     - major
+     - An APB reset leaves both request toggles, and a wanted or awaited
+       snapshot, as they stand while the core runs. A pending snapshot
+       completes and loads after the reset. Only a core reset returns the
+       toggles to 0.
+     - ``+test=apb_reset_sum`` in the snapshot bench, after an odd and an
+       even number of snapshots and with one in flight.
+     - open
+   * - E2
+     - The first snapshot after a core reset. With ``CONTROL`` 0x7 landed, a
+       core reset and a ``SNAPSHOT`` write in the first APB cycle after it,
+       the set and the snapshot start at one ``apb_clk`` edge. The copy can
+       then fall at the core edge at which the core takes its set, with the
+       bit still at its reset value 0. The first reading holds the 128 cycles
+       of the clear and the second holds them again.
+     - major
+     - A snapshot starts only while the core holds a set (``STATUS[2]``)
+       and no set is on its way, so the copy comes after the core has taken
+       its set.
+     - ``+test=core_reset_first`` in the snapshot bench, with no traffic
+       after the reset.
+     - open
+   * - E3
+     - A ``SNAPSHOT`` write while one is pending. Release 1.2 takes one more
+       snapshot after the pending one. With clear on snapshot, copy A
+       restarts the counters, copy B follows about 40 cycles later and
+       overwrites the APB copy before ``STATUS[1]`` falls, and A's events
+       reach no reading.
+     - major
+     - With the bit at 1 in the pending snapshot's set, the write joins
+       that snapshot. With it at 0, release 1.2's behaviour stands, which
+       the release bench checks.
+     - ``+test=burst`` in the snapshot bench, and the release bench's
+       snapshot burst with the bit at 0.
+     - open
+   * - E4
+     - The clock of a new flop. Synthesis puts registers that share an
+       enable behind one gate. A new flop on the wrong gate, such as the
+       snapshot copy's, takes a new value only after the copy has used the
+       old one.
+     - major
+     - Each new flop takes the gate that its group has in the patched
+       netlist, found by query, or an ungated leaf with its hold mux where
+       synthesis left the group ungated.
+     - Equivalence of the placed ECO with the patched RTL before routing,
+       and of the routed ECO at sign-off.
+     - open
+   * - E5
+     - A start cell resized by repair may not fit between its locked
+       neighbours. Detailed placement then moves it, which the frozen
+       placement check fails.
+     - minor
+     - Repair buffers and sizes new cells. A start cell is resized only
+       where the larger cell fits in place, and each such cell is listed.
+     - The frozen placement check of ``ecr_top_eco1``.
+     - open

@@ -532,20 +532,23 @@ Ordering and collisions
    * - A register write while a configuration transfer is on its way
      - The new set is sent once the transfer on its way has landed. The core
        takes each set whole and ends with the last one written. A set
-       overwritten before it was sent never reaches the core.
+       overwritten before it was sent never reaches the core. In release 1.3
+       a set written while a snapshot is pending is sent after that snapshot
+       (see `Counters and snapshots`_).
    * - An APB read and a change in the core
      - The read returns the value that the register held in the cycle before
        the access's last cycle (see `Registers`_). ``STATUS`` bits follow the
        core through synchronizers, up to three ``apb_clk`` cycles late.
    * - A ``SNAPSHOT`` write while a snapshot is pending
-     - One more snapshot is taken after the pending one completes. Further
-       writes before it starts merge into it. ``STATUS[1]`` stays 1 until
-       the last one completes.
+     - With clear on snapshot off, one more snapshot is taken after the
+       pending one completes. Further writes before it starts merge into it.
+       ``STATUS[1]`` stays 1 until the last one completes. With it on, the
+       write joins the pending snapshot (see `Counters and snapshots`_).
    * - Counter events and a snapshot
      - All eight counters are copied at one ``core_clk`` edge. Every event
        at a ``core_clk`` edge before the edge at which the ``SNAPSHOT`` write
-       completes is in the copy. Later events may be in this copy or the
-       next one.
+       completes is in the copy, unless the write joins a pending snapshot.
+       Later events may be in this copy or the next one.
    * - A reset of one domain during traffic
      - See `Resets`_.
 
@@ -579,7 +582,8 @@ changes nothing.
      - ``CONTROL``
      - RW
      - 0x3
-     - ``[0]`` binning enable, ``[1]`` replay enable
+     - ``[0]`` binning enable, ``[1]`` replay enable, ``[2]`` clear on
+       snapshot (release 1.3)
    * - 0x008
      - ``GRID``
      - RW
@@ -645,7 +649,8 @@ changes nothing.
 
 Configuration registers are copied to the core as one set after each write.
 The copy lands within 12 ``core_clk`` cycles plus 4 ``apb_clk`` cycles, and
-``STATUS[0]`` reads 0 only once it has landed. After an APB reset ``STATUS``
+``STATUS[0]`` reads 0 only once it has landed. In release 1.3 a set written
+while a snapshot is pending starts that time when the snapshot completes. After an APB reset ``STATUS``
 reads 0x1 until the reset values have landed in the core, and bit 2 shows
 the core's state at any time.
 
@@ -658,10 +663,84 @@ transfer and its completion. Otherwise one primitive's records can be placed
 by two grids, and a take can look for a bin by another grid than the one
 that placed its records.
 
-The counters count in the core and wrap at 2^32. Reading a counter register
-returns the value of the last snapshot that has completed (``STATUS[1]``
-back to 0). Counters and their copies clear at a core reset. After a core
-reset ``TABLE_ACCESSES`` counts the 128 cycles of the clear.
+Counters and snapshots
+~~~~~~~~~~~~~~~~~~~~~~
+
+The eight counters count in the core and wrap at 2^32. A ``SNAPSHOT`` write
+copies all eight at one ``core_clk`` edge, the copy edge, and loads the copy
+into the counter registers. ``STATUS[1]`` reads 1 from the write until the
+copy is loaded, and a counter register returns the value of the last
+snapshot that has completed. Counters and their copies clear at a core
+reset. After a core reset ``TABLE_ACCESSES`` counts the 128 cycles of the
+clear.
+
+``CONTROL[2]``, clear on snapshot, is part of the set that crosses to the
+core. While the core holds it at 0, the counters count on across snapshots.
+While the core holds it at 1 at a copy edge, each counter restarts at that
+edge from that edge's own event, 0 or 1, instead of counting on. The
+snapshot then returns the events since the previous copy edge, and the event
+at the copy edge goes to the next snapshot. A counter still wraps at 2^32
+between copy edges.
+
+To read every event once, set ``CONTROL[2]`` to 1 while ``STATUS`` reads 0
+in bits 0 and 1. Then, for each reading, write ``SNAPSHOT``, wait until
+``STATUS[1]`` reads 0 and read the counters. The readings taken with the bit
+at 1 add up to every event from the core reset to the last copy edge, each
+in exactly one reading. A snapshot taken with the bit at 0 restarts nothing,
+so the next snapshot returns its events again.
+
+Each snapshot is copied with the set of the configuration writes before its
+``SNAPSHOT`` write. A set written while a snapshot is pending waits until
+that snapshot has completed, and a snapshot waits for a set written before
+it. An APB reset counts as a write of the reset values.
+
+.. list-table:: Orders of writes and resets with clear on snapshot
+   :header-rows: 1
+   :widths: 34 54 12
+
+   * - Order
+     - Outcome
+     - Allowed
+   * - ``SNAPSHOT`` written while ``STATUS[1]`` reads 1
+     - With the bit at 1 in the pending snapshot's set, the write joins that
+       snapshot. There is one copy and one reading. With the bit at 0, one
+       more snapshot follows with the same set, as in release 1.2.
+     - yes
+   * - ``CONTROL[2]`` changed while ``STATUS`` reads 0 in bits 0 and 1
+     - The set starts to cross at once. Every later snapshot is copied with
+       the new value.
+     - yes
+   * - ``CONTROL[2]`` changed while ``STATUS[0]`` or ``STATUS[1]`` reads 1
+     - Each snapshot is still copied with the set of the writes before it,
+       but a snapshot that joins or follows a pending one takes that one's
+       set. A driver cannot always tell which reading the change reaches.
+     - no
+   * - ``SNAPSHOT`` written while the core is in reset, clearing or taking its
+       set, the first ``apb_clk`` cycle after ``core_rst_n`` rises included
+     - The snapshot waits until the core holds its set again, and is copied
+       with the bit written before the reset. Its reading holds every event
+       since the core reset, the 128 cycles of the clear included. A snapshot
+       pending at the reset is taken again in the same way.
+     - yes
+   * - ``apb_rst_n`` while ``STATUS[1]`` reads 1
+     - The pending snapshot completes after the reset with the set that the
+       core held before it, and ``STATUS[1]`` reads 1 until its copy is
+       loaded. The reset values cross after it.
+     - yes
+   * - ``SNAPSHOT`` written after ``apb_rst_n`` with none pending, the first
+       ``apb_clk`` cycle after the reset included
+     - The reset values cross first, so the snapshot is copied with the bit
+       at 0. It returns the events since the last copy edge and restarts
+       nothing. Write ``CONTROL[2]`` back to 1 before the next reading that
+       you add up.
+     - yes
+
+A core reset discards the events since the last copy edge with the rest of
+the traffic. An APB reset discards no event. Release 1.2 has no
+``CONTROL[2]``. There it reads 0 and a write to it is ignored, so release 1.2
+behaves as release 1.3 with the bit at 0, apart from the two rows on
+``apb_rst_n`` above. Release 1.2 abandons a snapshot that is pending at an
+APB reset, and may then copy the counters once more without loading the copy.
 
 Resets
 ------
@@ -695,8 +774,9 @@ for at least 4 ``apb_clk`` cycles.
      - ``prim_ready``, ``replay_ready`` and coverage go on
    * - Pending configuration or snapshot transfer
      - Restarted after the reset, so the core ends with the registers' values
-     - Abandoned. A transfer already on its way may still land, and the
-       core then takes the reset values after it.
+     - Release 1.3: a configuration transfer on its way lands, and a pending
+       snapshot completes, before the reset values cross. Release 1.2
+       abandons both, although a transfer already on its way may still land.
 
 Count the rising edges of ``core_clk`` after ``core_rst_n`` falls. The core
 reset reaches the core logic at the third or fourth edge, and the tiles one

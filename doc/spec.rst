@@ -302,12 +302,33 @@ set, by a toggle handshake with held data. Counters count in the core and
 cross back as a snapshot, also by a toggle handshake, when you write
 ``SNAPSHOT``. Both are qualified crossings through ``ecr_sync``.
 
-A reset of either domain alone restarts both ends of each handshake from a
-known phase. Without this, a core reset after an even number of transfers
-would leave the request toggle and the cleared core copy equal, and the core
-would bin with the reset grid while APB reads back the programmed one. The
-core also takes the registers' configuration again before it accepts its
-first transfer after any reset, which ``STATUS[2]`` shows.
+A core reset restarts both ends of each handshake from phase 0. Without
+this, a core reset after an even number of transfers would leave the request
+toggle and the cleared core copy equal, and the core would bin with the reset
+grid while APB reads back the programmed one. The core also takes the
+registers' configuration again before it accepts its first transfer after
+any reset, which ``STATUS[2]`` shows.
+
+In release 1.3 an APB reset leaves both request toggles at their phase while
+the core runs. Release 1.2 returned them to 0, so after an odd number of
+transfers the core saw a request that the register side never opened, and
+copied the counters once more without the copy being loaded. With clear on
+snapshot that copy would also restart the counters, and its events would
+reach no reading.
+
+Release 1.3 orders the two handshakes. A snapshot starts only while the core
+holds a set (``STATUS[2]``), no set is on its way and no set written before
+it waits. A set written, or reset, while a snapshot is wanted or awaited
+waits for that snapshot. So each snapshot is copied with the set of the
+writes before it, and the first snapshot after a core reset comes after the
+core has taken its set again. A ``SNAPSHOT`` write during a snapshot that
+clears the counters joins it, since a second copy would restart the counters
+and overwrite the first copy before it is read.
+
+The core holds clear on snapshot with the rest of its set. At a copy edge
+with the bit at 1, each counter loads that edge's event (0 or 1) instead of
+counting on. The counters that synthesis gates then take the copy as a
+second enable of their gate.
 
 Modes
 ~~~~~

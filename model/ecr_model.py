@@ -535,6 +535,18 @@ class Slice:
         self.counters = dict(primitives=0, records_written=0, bins_culled=0,
                              primitives_dropped=0, replays=0, records_read=0)
 
+    def snapshot(self, clear_on_snapshot=False):
+        """Return the counters as a snapshot reads them, each wrapped at 2^32.
+
+        With clear on snapshot (release 1.3, CONTROL[2] at 1), the counters
+        restart, so the next snapshot returns the events after this one.
+        """
+        reading = {name: value % 2**32 for name, value in self.counters.items()}
+        if clear_on_snapshot:
+            for name in self.counters:
+                self.counters[name] = 0
+        return reading
+
     def free_slots(self):
         held = sum(len(records) for records in self.lists.values())
         return SLOTS - held - len(self.lists)

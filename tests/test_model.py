@@ -270,6 +270,32 @@ def test_replay_returns_records_once_in_append_order():
     assert chip.counters["records_read"] == 3
 
 
+def test_snapshots_with_clear_add_up_to_every_event():
+    edges = ((0, 0, 1),) * 3
+    chip = model.Slice(model.Grid())
+    readings = []
+    for tag in range(6):
+        chip.bin(model.half_planes(edges, tag, (0, 0, 0, 0)))
+        readings.append(chip.snapshot(clear_on_snapshot=True))
+    chip.replay(model.replay_bin_word(0, 0))
+    readings.append(chip.snapshot(clear_on_snapshot=True))
+    assert sum(reading["primitives"] for reading in readings) == 6
+    assert sum(reading["records_written"] for reading in readings) == 6
+    assert [reading["records_read"] for reading in readings] == [0] * 6 + [6]
+    assert chip.snapshot(clear_on_snapshot=True)["replays"] == 0
+
+
+def test_snapshots_without_clear_count_on():
+    edges = ((0, 0, 1),) * 3
+    chip = model.Slice(model.Grid())
+    chip.bin(model.half_planes(edges, 0, (0, 0, 0, 0)))
+    assert chip.snapshot()["primitives"] == 1
+    chip.bin(model.half_planes(edges, 1, (0, 0, 0, 0)))
+    assert chip.snapshot()["primitives"] == 2
+    chip.counters["replays"] = 2**32 + 5
+    assert chip.snapshot()["replays"] == 5
+
+
 def test_store_capacity():
     edges = ((0, 0, 1),) * 3
     chip = model.Slice(model.Grid())
