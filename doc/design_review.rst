@@ -224,7 +224,7 @@ placements.
        snapshot, as they stand while the core runs. A pending snapshot
        completes and loads after the reset. Only a core reset returns the
        toggles to 0.
-     - ``+test=apb_reset_sum`` in the snapshot bench, after an odd and an
+     - ``+test=apb_reset_parity`` in the snapshot bench, after an odd and an
        even number of snapshots and with one in flight.
      - open
    * - E2
@@ -238,7 +238,7 @@ placements.
      - A snapshot starts only while the core holds a set (``STATUS[2]``)
        and no set is on its way, so the copy comes after the core has taken
        its set.
-     - ``+test=core_reset_first`` in the snapshot bench, with no traffic
+     - ``+test=core_reset_first_cycle`` in the snapshot bench, with no traffic
        after the reset.
      - open
    * - E3
@@ -251,7 +251,7 @@ placements.
      - With the bit at 1 in the pending snapshot's set, the write joins
        that snapshot. With it at 0, release 1.2's behaviour stands, which
        the release bench checks.
-     - ``+test=burst`` in the snapshot bench, and the release bench's
+     - ``+test=join`` in the snapshot bench, and the release bench's
        snapshot burst with the bit at 0.
      - open
    * - E4
