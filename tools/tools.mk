@@ -48,7 +48,8 @@ define prove_equivalence
 endef
 
 # Equivalence of the routed top with the RTL: netlist, work folder, optional
-# options of the netlist copy, expected exit status (0 unless given). The
+# options of the netlist copy, expected exit status (0 unless given), folder
+# of the synthesis stages (the one beside the netlist unless given). The
 # tiles are black boxes and the SRAMs are Liberty cells without a function, so
 # both are compared at their pins. Both clocks are listed, with the pulse rule
 # off as the checker requires for several clocks. The synthesis stages guide
@@ -60,7 +61,7 @@ define prove_equivalence_top
 		--remove-port scan_out -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(RTL_DIR)/ecr_top.sv > $(2)/ref.log 2>&1 \
 		|| { tail -20 $(2)/ref.log; exit 1; }
 	python3 tools/eqcheck_prep.py --netlist $(1) --out $(2)/in/net.v --drop scan_out $(3) \
-		--stages $(dir $(1))stages --stages-out $(2)/in/stages --boxes $(2)/in/ref.v.boxes \
+		--stages $(or $(5),$(dir $(1))stages) --stages-out $(2)/in/stages --boxes $(2)/in/ref.v.boxes \
 		--template tools/eqcheck_top.yaml --job $(2)/job.yaml --lib $(CELL_LIBS) $(SRAM_LIBS)
 	cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; \
 		python3 $(CURDIR)/tools/eqcheck_prep.py --report report.json || exit 1; \
