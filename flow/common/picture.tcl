@@ -7,6 +7,11 @@ if {[info exists ::env(PICTURE_LEF)]} {
 }
 read_def $::env(PICTURE_DEF)
 # Show cells and signal pins, and leave out the grid, which covers them
-save_image -resolution $::env(PICTURE_RESOLUTION) \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Misc/Instances/Names false} $::env(PICTURE_PNG)
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false}]
+
+# Leave out the macros too where asked
+if {[info exists ::env(PICTURE_NO_MACROS)]} {
+    lappend options -display_option {Instances/Macro false}
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)
