@@ -2,7 +2,7 @@
 
 .PHONY: eco1-source eco1-synth
 
-ECO1 := $(BUILD)/ecr_top_eco1
+ECO1 ?= $(BUILD)/ecr_top_eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCH := eco/ecr_top_eco1.patch
 
@@ -20,7 +20,7 @@ eco1-source: $(ECO1_SRC)/design.json
 $(ECO1)/synth/synth.inputs: $(RTL) $(ECO1_PATCH) tools/synth.tcl constraints/ecr_top.func.sdc $(TILE)/views/ecr_tile_SS.lib FORCE | $(ECO1_SRC)/design.json
 	$(stamp)
 
-$(ECO1)/synth/synth.v: RTL_DIR := $(ECO1_SRC)/rtl
+$(ECO1)/synth/synth.v: private RTL_DIR := $(ECO1_SRC)/rtl
 $(ECO1)/synth/synth.v: $(ECO1)/synth/synth.inputs
 	$(call synthesize,ecr_top,$(ECO1)/synth,$(TILE)/views/ecr_tile_SS.lib)
 

@@ -1,0 +1,49 @@
+Functional ECOs
+===============
+
+This folder holds the late changes that are made on a signed-off top
+without touching its RTL, scripts or databases. Each change is a patch that
+``make`` applies to a copy of ``rtl/`` and ``tb/`` under ``build/``.
+
+.. list-table:: Changes
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Patch
+     - Release
+     - Change
+   * - ``ecr_top_eco1.patch``
+     - 1.3
+     - ``CONTROL[2]``, clear on snapshot (*Coverage recorder interface*,
+       Counters and snapshots), with the snapshot bench
+       ``tb/ecr_snapshot_tb.sv``
+
+Normal use
+----------
+
+``make eco1-source`` copies ``rtl/`` and ``tb/`` to
+``build/ecr_top_eco1/src``, applies the patch there and writes the copy's
+design description. ``make eco1-synth`` synthesizes the copy with the
+release's synthesis script and settings. The release bench must run
+unchanged on the copy, and the rule refuses a patch that changes it.
+
+To change the patch, apply it to a copy, edit the copy and write the patch
+again with ``diff -u``, with ``a/`` and ``b/`` paths from the project's root
+so that ``patch -p1`` takes it. New files are diffed against ``/dev/null``.
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it runs
+   * - ``make eco1-bench``
+     - The snapshot bench on the patched RTL, on its synthesized netlist and
+       on the ECO's routed netlist
+   * - ``make eco1-faults``
+     - Each of the fixes E1 to E3 (*Design review*) taken out of a copy by
+       a patch in ``tests/cases/eco1_faults``, and the bench run that must
+       then fail
