@@ -198,23 +198,35 @@ top: top-final
 signoff/ecr_top.bumps.toml: $(TOP)/floorplan.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $< --out $@
 
-# Share of flops behind clock gates, and of SLVT cells, over both levels
+# Share of flops behind clock gates, and of SLVT cells, over both levels:
+# build folder of the top
+count_gated_flops = python3 scripts/gated_flops.py --top ecr_top $(1)/final.v $(TILE)/final.v
+count_threshold_share = python3 scripts/threshold_share.py --top ecr_top $(1)/final.v $(TILE)/final.v
+
 gated-flops: $(TOP)/final.v $(TILE)/final.v
-	python3 scripts/gated_flops.py --top ecr_top $(TOP)/final.v $(TILE)/final.v
+	$(call count_gated_flops,$(TOP))
 
 threshold-share: $(TOP)/final.v $(TILE)/final.v
-	python3 scripts/threshold_share.py --top ecr_top $(TOP)/final.v $(TILE)/final.v
+	$(call count_threshold_share,$(TOP))
 
-# Shift a pattern through every chain of the routed top, the tiles' included
-scan-check-top: $(TOP)/final.v $(TOP)/clock_scan_chains.txt $(TILE)/final.v $(TILE)/scan_chains.txt
-	python3 scripts/scan_shift.py --netlist $(TOP)/final.v --top ecr_top --chains $(TOP)/clock_scan_chains.txt \
+# Shift a pattern through every chain of the routed top, the tiles' included:
+# build folder of the top, work folder
+define shift_top_chains
+	python3 scripts/scan_shift.py --netlist $(1)/final.v --top ecr_top --chains $(1)/clock_scan_chains.txt \
 		--block ecr_tile=$(TILE)/final.v:$(TILE)/scan_chains.txt \
-		--extra sim/fakeram_256x128.sv --extra sim/fakeregfile_128x64.sv --work $(BUILD)/dft/top
+		--extra sim/fakeram_256x128.sv --extra sim/fakeregfile_128x64.sv --work $(2)
+endef
+
+scan-check-top: $(TOP)/final.v $(TOP)/clock_scan_chains.txt $(TILE)/final.v $(TILE)/scan_chains.txt
+	$(call shift_top_chains,$(TOP),$(BUILD)/dft/top)
 
 # Time both levels flat from the sign-off runs' netlists and parasitics, each
-# mode at the slow and fast corners
+# mode at the slow and fast corners: output folder, optional options that
+# name other sign-off runs
+time_flat = python3 scripts/flat_timing.py --out $(1)$(if $(2), $(2))
+
 flat-timing:
-	python3 scripts/flat_timing.py --out $(BUILD)/flat_timing
+	$(call time_flat,$(BUILD)/flat_timing)
 
 # Power of the three runs, and the summed drop of tile and top at 1.25 times
 # full load, on the routed netlists (rules in mk/power.mk and mk/ir.mk)
@@ -253,10 +265,15 @@ ci:
 	signoff run signoff/ecr_tile.toml --only lock,design,bench --out $(BUILD)/ci/ecr_tile.function
 	$(MAKE) ci-flow
 	$(MAKE) early
+	$(MAKE) eco1-source
+	signoff run signoff/ecr_top_eco1.toml --only lock,design,bench --out $(BUILD)/ci/ecr_top_eco1.function
+	python3 scripts/eco_bench.py --work $(BUILD)/ci/eco1_bench
 
 # Shrink the routed top's picture for the README
 doc/images/ecr_top_final.png: $(TOP)/final.png
 	convert $< -resize 1400x $@
 
-# Hand-off and report targets, one file a topic
-include $(sort $(wildcard mk/*.mk))
+# Hand-off and report targets, one file a topic, then the release 1.3 checks,
+# whose rules name views by the lists of the hand-off file
+include $(sort $(filter-out mk/eco1_checks.mk,$(wildcard mk/*.mk)))
+include mk/eco1_checks.mk

@@ -32,7 +32,8 @@ define budget_session
 	grep '^tile budgets:' $(BUDGETS)/$(1)_$(2)_$(3).log
 endef
 
-tile-budgets:
+# Run every session and summarize them, from the BUDGET variables of the target
+define check_tile_budgets
 	rm -rf $(BUDGETS)
 	mkdir -p $(BUDGETS)
 	python3 scripts/tile_budgets.py kit --out $(BUDGETS)/kit
@@ -42,3 +43,7 @@ tile-budgets:
 	$(call budget_session,shift,FF,min)
 	python3 scripts/tile_budgets.py report --out $(BUDGETS)/tile_budgets.txt \
 		$(foreach session,func_SS_max func_FF_min shift_SS_max shift_FF_min,$(BUDGETS)/$(session).tsv)
+endef
+
+tile-budgets:
+	$(check_tile_budgets)

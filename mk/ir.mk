@@ -1,9 +1,12 @@
 # Drop maps of the tile, the top and their sum
 
-# Inputs of the summed drop, from the current layouts and sign-off runs
-IR_ARGS = --power-work $(BUILD)/power_table --tile-def $(TILE)/final.def --tile-lef $(TILE)/views/ecr_tile.lef \
-	--top-def $(TOP)/final.def --signoff-tile $(BUILD)/signoff/ecr_tile/report.json \
-	--signoff-top $(BUILD)/signoff/ecr_top/report.json
+# Inputs of the summed drop, from the current layouts and sign-off runs: work
+# folder of the power table, build folder of the top, sign-off runs of the top
+# and the tile
+ir_arguments = --power-work $(1) --tile-def $(TILE)/final.def --tile-lef $(TILE)/views/ecr_tile.lef \
+	--top-def $(2)/final.def --signoff-tile $(4)/report.json \
+	--signoff-top $(3)/report.json
+IR_ARGS = $(call ir_arguments,$(BUILD)/power_table,$(TOP),$(BUILD)/signoff/ecr_top,$(BUILD)/signoff/ecr_tile)
 
 .PHONY: ir-maps
 

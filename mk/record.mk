@@ -10,12 +10,17 @@ RECORD := $(BUILD)/record_bus
 RECORD_NETLIST = $(firstword $(wildcard $(BUILD)/signoff/ecr_top/layout/final.v) $(TOP)/final.v)
 RECORD_SPEF = $(firstword $(wildcard $(BUILD)/signoff/ecr_top/parasitics/SS.spef) $(TOP)/final.spef)
 
-record-bus:
-	mkdir -p $(RECORD)
-	python3 scripts/record_bus.py --def $(TOP)/final.def --tile-lef $(TILE)/views/ecr_tile.lef \
-		--out $(RECORD)/record_bus.csv --farthest-pins $(RECORD)/farthest_pins.txt | tee $(RECORD)/record_bus.log
-	$(call timer_session,scripts/record_bus.tcl,$(RECORD)/timing.log,RECORD_NETLIST=$(RECORD_NETLIST) \
-		RECORD_SPEF=$(RECORD_SPEF) RECORD_TILE_LIB=$(TILE)/views/ecr_tile_SS.lib \
+# Output folder, build folder of the top, netlist and slow parasitics
+define report_record_bus
+	mkdir -p $(1)
+	python3 scripts/record_bus.py --def $(2)/final.def --tile-lef $(TILE)/views/ecr_tile.lef \
+		--out $(1)/record_bus.csv --farthest-pins $(1)/farthest_pins.txt | tee $(1)/record_bus.log
+	$(call timer_session,scripts/record_bus.tcl,$(1)/timing.log,RECORD_NETLIST=$(3) \
+		RECORD_SPEF=$(4) RECORD_TILE_LIB=$(TILE)/views/ecr_tile_SS.lib \
 		RECORD_SDC=constraints/ecr_top.func.sdc RECORD_TILE_SDC=constraints/ecr_tile.func.sdc \
-		RECORD_FARTHEST=$(RECORD)/farthest_pins.txt RECORD_OUT=$(RECORD))
-	grep '^record timing:' $(RECORD)/timing.log
+		RECORD_FARTHEST=$(1)/farthest_pins.txt RECORD_OUT=$(1))
+	grep '^record timing:' $(1)/timing.log
+endef
+
+record-bus:
+	$(call report_record_bus,$(RECORD),$(TOP),$(RECORD_NETLIST),$(RECORD_SPEF))

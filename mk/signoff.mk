@@ -2,9 +2,12 @@
 
 .PHONY: signoff four-state
 
-# Simulate reset in four states: no control output may stay unknown
+# Simulate reset in four states: no control output may stay unknown. Work
+# folder, RTL from RTL_DIR.
+simulate_four_states = bash tools/four_state.sh $(RTL_DIR) $(1)
+
 four-state:
-	bash tools/four_state.sh $(RTL_DIR) $(BUILD)/four_state
+	$(call simulate_four_states,$(BUILD)/four_state)
 
 # Rebuild both levels to GDS, judge the tile and then the top, and run every
 # project check. Each step's verdict and log are listed at the end, and any

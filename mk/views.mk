@@ -1,12 +1,14 @@
 # Hand-off views of both levels for chip integration
 
+# The recipes' macros name the hand-off folder as HANDOFF, which the release
+# 1.3 rules set for their own targets
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_LOGS = $(HANDOFF)/logs
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 
-# Name every view of a level
-level_views = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
+# Name every view of a level: level, optional hand-off folder
+level_views = $(addprefix $(or $(2),$(HANDOFF))/$(1)/,$(1).gds $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
 	$(1).v $(1).pg.v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1).$(mode).$(corner).sdc)) $(1).scan_chains.txt)
 
@@ -74,41 +76,47 @@ $(addprefix $(HANDOFF)/ecr_tile/,$(TILE_VIEW_NAMES)): $(HANDOFF)/ecr_tile/%: $(T
 	cp $< $@
 
 # Write the top's abstract, and its timing view of each corner in a session
-# of that corner alone
-TOP_VIEWS := $(HANDOFF)/ecr_top/ecr_top.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/ecr_top/ecr_top_$(corner).lib)
-TOP_VIEW_VARIABLES = VIEWS_DIR=$(HANDOFF)/ecr_top VIEWS_DATABASE=$(TOP)/final.odb VIEWS_SPEF=$(TOP)/final.spef TILE_VIEWS=$(TILE)/views
+# of that corner alone: build folder of the top
+top_views = $(1)/ecr_top/ecr_top.lef $(foreach corner,$(VIEW_CORNERS),$(1)/ecr_top/ecr_top_$(corner).lib)
+top_view_variables = VIEWS_DIR=$(HANDOFF)/ecr_top VIEWS_DATABASE=$(1)/final.odb VIEWS_SPEF=$(1)/final.spef TILE_VIEWS=$(TILE)/views
+TOP_VIEWS := $(call top_views,$(HANDOFF))
+
+define write_top_views
+	@mkdir -p $(HANDOFF_LOGS)/ecr_top
+	$(call layout_stage,flow/ecr_top/views.tcl,$(HANDOFF_LOGS)/ecr_top,views_SS,FLOW_CORNER=SS $(call top_view_variables,$(1)))
+	$(call layout_stage,flow/ecr_top/views.tcl,$(HANDOFF_LOGS)/ecr_top,views_TT,FLOW_CORNER=TT $(call top_view_variables,$(1)))
+	$(call layout_stage,flow/ecr_top/views.tcl,$(HANDOFF_LOGS)/ecr_top,views_FF,FLOW_CORNER=FF $(call top_view_variables,$(1)))
+	grep -h '^views:' $(HANDOFF_LOGS)/ecr_top/views_SS.log $(HANDOFF_LOGS)/ecr_top/views_TT.log $(HANDOFF_LOGS)/ecr_top/views_FF.log
+	$(call require_views,$(call top_views,$(HANDOFF)))
+endef
 
 $(TOP_VIEWS) &: $(TOP)/final.odb $(TOP)/final.spef $(foreach corner,$(VIEW_CORNERS),$(TILE)/views/ecr_tile_$(corner).lib) \
 		flow/ecr_top/views.tcl flow/common/liberty.tcl flow/common/rc.tcl constraints/ecr_top.func.sdc
-	@mkdir -p $(HANDOFF_LOGS)/ecr_top
-	$(call layout_stage,flow/ecr_top/views.tcl,$(HANDOFF_LOGS)/ecr_top,views_SS,FLOW_CORNER=SS $(TOP_VIEW_VARIABLES))
-	$(call layout_stage,flow/ecr_top/views.tcl,$(HANDOFF_LOGS)/ecr_top,views_TT,FLOW_CORNER=TT $(TOP_VIEW_VARIABLES))
-	$(call layout_stage,flow/ecr_top/views.tcl,$(HANDOFF_LOGS)/ecr_top,views_FF,FLOW_CORNER=FF $(TOP_VIEW_VARIABLES))
-	grep -h '^views:' $(HANDOFF_LOGS)/ecr_top/views_SS.log $(HANDOFF_LOGS)/ecr_top/views_TT.log $(HANDOFF_LOGS)/ecr_top/views_FF.log
-	$(call require_views,$(TOP_VIEWS))
+	$(call write_top_views,$(TOP))
 
 # Write each level's netlists and its parasitics of every corner from the
-# final database
-level_netlists = $(addprefix $(HANDOFF)/$(1)/,$(1).v $(1).pg.v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).spef))
+# final database: level, build folder of the level, optional variables
+level_netlists = $(addprefix $(or $(2),$(HANDOFF))/$(1)/,$(1).v $(1).pg.v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).spef))
 NETLIST_INPUTS := flow/handoff/netlists.tcl flow/common/liberty.tcl flow/common/rc.tcl
 
+define write_netlists
+	@mkdir -p $(HANDOFF_LOGS)/$(1)
+	$(call layout_stage,flow/handoff/netlists.tcl,$(HANDOFF_LOGS)/$(1),netlists,VIEWS_LEVEL=$(1) VIEWS_DIR=$(HANDOFF)/$(1) VIEWS_DATABASE=$(2)/final.odb$(if $(3), $(3)))
+	grep '^views:' $(HANDOFF_LOGS)/$(1)/netlists.log
+	$(call require_views,$(call level_netlists,$(1)))
+endef
+
 $(call level_netlists,ecr_tile) &: $(TILE)/final.odb $(NETLIST_INPUTS)
-	@mkdir -p $(HANDOFF_LOGS)/ecr_tile
-	$(call layout_stage,flow/handoff/netlists.tcl,$(HANDOFF_LOGS)/ecr_tile,netlists,VIEWS_LEVEL=ecr_tile VIEWS_DIR=$(HANDOFF)/ecr_tile VIEWS_DATABASE=$(TILE)/final.odb)
-	grep '^views:' $(HANDOFF_LOGS)/ecr_tile/netlists.log
-	$(call require_views,$(call level_netlists,ecr_tile))
+	$(call write_netlists,ecr_tile,$(TILE))
 
 $(call level_netlists,ecr_top) &: $(TOP)/final.odb $(foreach corner,SS FF,$(TILE)/views/ecr_tile_$(corner).lib) $(NETLIST_INPUTS)
-	@mkdir -p $(HANDOFF_LOGS)/ecr_top
-	$(call layout_stage,flow/handoff/netlists.tcl,$(HANDOFF_LOGS)/ecr_top,netlists,VIEWS_LEVEL=ecr_top VIEWS_DIR=$(HANDOFF)/ecr_top VIEWS_DATABASE=$(TOP)/final.odb TILE_VIEWS=$(TILE)/views)
-	grep '^views:' $(HANDOFF_LOGS)/ecr_top/netlists.log
-	$(call require_views,$(call level_netlists,ecr_top))
+	$(call write_netlists,ecr_top,$(TOP),TILE_VIEWS=$(TILE)/views)
 
 # Read one level's views back: level, variables that name the tile's views
 # at the top. The router reads the abstract with the timing views, and each
 # netlist with every corner's parasitics and one mode's constraints. The
 # timer reads the timing views in a session of its own.
-HANDOFF_CHECKS := $(HANDOFF_LOGS)/check
+HANDOFF_CHECKS = $(HANDOFF_LOGS)/check
 
 define read_back
 	$(call layout_stage,flow/handoff/check_abstract.tcl,$(HANDOFF_CHECKS),$(1)_abstract,CHECK_LEVEL=$(1) CHECK_DIR=$(HANDOFF)/$(1) $(2))
@@ -142,8 +150,8 @@ SDC_PAIRS = $(foreach level,ecr_tile ecr_top,$(foreach mode,$(VIEW_MODES),$(fore
 # Read every view back as it stands, so that a missing one fails. The top's
 # sessions read the tile's hand-off abstract and timing views too. Last, the
 # hand-off constraints must time each final database as the original ones
-# do, to within 0.1 ps of every worst slack.
-views-check:
+# do, to within 0.1 ps of every worst slack. Build folder of the top.
+define check_handoff
 	@mkdir -p $(HANDOFF_CHECKS)
 	python3 scripts/check_views.py --level ecr_tile --dir $(HANDOFF)/ecr_tile
 	python3 scripts/check_views.py --level ecr_top --dir $(HANDOFF)/ecr_top \
@@ -151,6 +159,10 @@ views-check:
 	$(call read_back,ecr_tile)
 	$(call read_back,ecr_top,CHECK_BLOCK_DIR=$(HANDOFF)/ecr_tile)
 	$(call compare_level,ecr_tile,$(TILE))
-	$(call compare_level,ecr_top,$(TOP),TILE_VIEWS=$(TILE)/views)
+	$(call compare_level,ecr_top,$(1),TILE_VIEWS=$(TILE)/views)
 	python3 scripts/compare_slack.py $(SDC_PAIRS) | tee $(HANDOFF_CHECKS)/sdc_slack.txt
 	@echo "views check: PASS"
+endef
+
+views-check:
+	$(call check_handoff,$(TOP))

@@ -190,16 +190,16 @@ def cell_models(folder):
     return path
 
 
-def source_files(tile_netlist, top_netlist):
+def source_files(tile_netlist, top_netlist, design_path):
     """Return the SRAM models, the design with its netlists in place of their RTL, and the bench."""
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(design_path) as handle:
         design = json.load(handle)
     models = [os.path.join(ROOT, "sim", name) for name in ("fakeram_256x128.sv", "fakeregfile_128x64.sv")]
     files = []
     for path in design["files"]:
-        if path == "rtl/ecr_tile.sv":
+        if os.path.basename(path) == "ecr_tile.sv":
             files.append(tile_netlist)
-        elif path == "rtl/ecr_top.sv" and top_netlist:
+        elif os.path.basename(path) == "ecr_top.sv" and top_netlist:
             files.append(top_netlist)
         else:
             files.append(os.path.join(ROOT, path))
@@ -207,7 +207,7 @@ def source_files(tile_netlist, top_netlist):
     return models + files + bench
 
 
-def simulate(test, work, simulate_command, options_file, tile_netlist, top_netlist, period):
+def simulate(test, work, simulate_command, options_file, tile_netlist, top_netlist, period, design_path):
     """Run one bench test on the netlists with their nets dumped, and return the log and dump paths."""
     folder = os.path.join(work, test)
     os.makedirs(folder, exist_ok=True)
@@ -229,7 +229,7 @@ def simulate(test, work, simulate_command, options_file, tile_netlist, top_netli
     with open(file_list, "w") as handle:
         handle.write(f"-f {os.path.abspath(options_file)}\n")
         handle.write(f"+test={test}\n+period_ns={period}\n{dump}\n{cell_models(work)}\n{timescale}\n")
-        handle.write("\n".join(source_files(tile_netlist, top_netlist)) + "\n")
+        handle.write("\n".join(source_files(tile_netlist, top_netlist, design_path)) + "\n")
 
     say(f"{test}: simulating the netlists")
     if os.path.exists(vcd):
@@ -685,6 +685,8 @@ def main():
     parser.add_argument("--simulator-options", default=os.path.join(ROOT, "tools", "power_simulation.f"),
                         help="file of simulator options: a random start state and every net dumped")
     parser.add_argument("--limits", default=os.path.join(ROOT, "signoff", "ecr_top.limits.toml"))
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="design description whose RTL files the netlists replace or join")
     parser.add_argument("--tile-netlist", default=os.path.join(ROOT, "build", "signoff", "ecr_tile", "layout", "final.v"))
     parser.add_argument("--tile-spef", default=os.path.join(ROOT, "build", "signoff", "ecr_tile", "parasitics", "TT.spef"))
     parser.add_argument("--top-netlist", default=os.path.join(ROOT, "build", "ecr_top", "placed.v"))
@@ -702,7 +704,7 @@ def main():
     # Refuse missing inputs before any run
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    needed = [args.tile_netlist, args.tile_spef, args.limits, MONITOR]
+    needed = [args.tile_netlist, args.tile_spef, args.limits, args.design, MONITOR]
     if args.level == "top":
         needed += [args.top_netlist, args.top_def, args.tile_lef, args.tile_liberty]
         needed += [args.top_spef] if args.top_spef else []
@@ -737,7 +739,7 @@ def main():
         else:
             log, vcd = simulate(test, work, args.simulate, args.simulator_options, os.path.abspath(args.tile_netlist),
                                 os.path.abspath(args.top_netlist) if args.level == "top" else None,
-                                core_period(args.limits))
+                                core_period(args.limits), os.path.abspath(args.design))
         with open(log, errors="replace") as handle:
             monitors[test] = read_monitor(test, handle.read())
         misses += check_monitor(test, monitors[test])

@@ -24,6 +24,7 @@ CAUSES = (
     ("clock tree", r"(clkbuf|clkload|delaybuf).*"),
 )
 SYNTHESIS = "synthesis"
+PATCH = "ECO patch"
 OTHER = "other"
 
 # Net groups, in the order in which a net that matches several is placed
@@ -591,12 +592,14 @@ def join_box(box, place):
 
 # Classes
 
-def cause_function(synthesized):
+def cause_function(synthesized, patch_prefix=None):
     patterns = [(cause, re.compile(pattern)) for cause, pattern in CAUSES]
 
     def cause_of(name):
         if name in synthesized:
             return SYNTHESIS
+        if patch_prefix and name.startswith(patch_prefix):
+            return PATCH
         for cause, pattern in patterns:
             if pattern.fullmatch(name):
                 return cause
@@ -651,12 +654,27 @@ def describe_driver(layout, driver):
     return f"{driver[0]}/{driver[1]} ({layout.components[driver[0]]})"
 
 
+def stage_paths(build, text):
+    """Return each stage's name and DEF. A stage is NAME, whose DEF is NAME.def
+    in the build folder, or NAME=PATH for a DEF elsewhere."""
+    stages = {}
+    for entry in (item for item in text.split(",") if item):
+        name, _, path = entry.partition("=")
+        if not name or name in stages:
+            raise RepairError(f"stage {entry!r} has no name or repeats one")
+        stages[name] = path or os.path.join(build, f"{name}.def")
+    if not stages:
+        raise RepairError("no stage given")
+    return stages
+
+
 def census(args):
     """Class the new buffers and inverters of every stage and print the tables."""
     started = time.time()
-    stages = [stage for stage in args.stages.split(",") if stage]
-    if not stages:
-        raise RepairError("no stage given")
+    paths = stage_paths(args.build, args.stages)
+    stages = list(paths)
+    shown = {stage: f"{stage}.def" if path == os.path.join(args.build, f"{stage}.def") else path
+             for stage, path in paths.items()}
     tile_lef = args.tile_lef or os.path.join(os.path.dirname(os.path.abspath(args.build)), "ecr_tile", "views", "ecr_tile.lef")
 
     # Read the views and the synthesized netlist
@@ -664,7 +682,9 @@ def census(args):
     say(f"read {len(library.masters)} masters, {len(library.functions)} buffer and inverter functions")
     synthesized = read_synthesis(os.path.join(args.build, "synth.v"), library)
     say(f"synth.v: {len(synthesized)} instances")
-    cause_of = cause_function(set(synthesized))
+    cause_of = cause_function(set(synthesized), args.patch_prefix)
+    if args.patch_prefix:
+        say(f"cells named {args.patch_prefix}* count as {PATCH}")
     logic = lambda masters: sum(1 for master in masters if library.kind(master) not in ("physical", "sram", "tile"))
 
     # Class each stage's new buffers and inverters on that stage's own nets
@@ -675,7 +695,7 @@ def census(args):
     totals = {}
     unnamed = collections.Counter()
     for index, stage in enumerate(stages):
-        path = os.path.join(args.build, f"{stage}.def")
+        path = paths[stage]
         layout = Layout(path, library, with_nets=False)
         new = [name for name, master in layout.components.items()
                if name not in previous and library.repeater(master)]
@@ -686,7 +706,7 @@ def census(args):
         totals[stage] = logic(layout.components.values())
         if new or index == len(stages) - 1:
             layout = Layout(path, library, with_nets=True)
-        say(f"{stage}.def: {len(layout.components)} instances, {totals[stage]} logic cells, "
+        say(f"{shown[stage]}: {len(layout.components)} instances, {totals[stage]} logic cells, "
             f"{len(new)} buffers and inverters added, {len(gone)} dropped"
             + (f", {layout.net_count} nets read" if layout.net_count is not None else ""))
         if new:
@@ -703,10 +723,10 @@ def census(args):
     kept = collections.Counter(entry[:4] for entry in classed if entry[4] in final.components)
 
     # Print the table by stage and cause, with net groups as columns
-    causes = [cause for cause, _ in CAUSES] + [SYNTHESIS, OTHER]
+    causes = [cause for cause, _ in CAUSES] + [SYNTHESIS, PATCH, OTHER]
     kinds = ("buffer", "inverter")
     say("")
-    say(f"buffers and inverters added by each stage, by cause and net group (kept = still in {stages[-1]}.def)")
+    say(f"buffers and inverters added by each stage, by cause and net group (kept = still in {shown[stages[-1]]})")
     say(f"{'stage':<7} {'cause':<13} " + " ".join(f"{name:>8}" for name in GROUP_HEADINGS)
         + f" {'total':>7} {'inv':>5} {'kept':>6}")
     grand = collections.Counter()
@@ -763,7 +783,7 @@ def census(args):
             buffers.add(name)
             endpoints.add(endpoint)
     say("")
-    say(f"hold buffers in {stages[-1]}.def: {len(holds)}, top {TOP_COUNT} endpoint pin groups they serve "
+    say(f"hold buffers in {shown[stages[-1]]}: {len(holds)}, top {TOP_COUNT} endpoint pin groups they serve "
         "(a buffer that serves several groups counts in each)")
     say(f"{'hold buffers':>12} {'endpoints':>9}  pin group")
     for group, (buffers, endpoints) in sorted(served.items(), key=lambda item: -len(item[1][0]))[:TOP_COUNT]:
@@ -794,7 +814,7 @@ def census(args):
         span = (box[2] - box[0]) + (box[3] - box[1]) if box else 0
         repaired[root] = (below.causes["design repair"], below.sinks, box, span, driver)
     say("")
-    say(f"design repair buffers in {stages[-1]}.def: {len(repairs)} on {len(repaired)} nets")
+    say(f"design repair buffers in {shown[stages[-1]]}: {len(repairs)} on {len(repaired)} nets")
     for title, key in (("most buffered", lambda item: (-item[1][0], -item[1][3])),
                        ("widest", lambda item: (-item[1][3], -item[1][0]))):
         say(f"top {TOP_COUNT} {title} nets: buffers, sinks, bounding box x0 y0 x1 y1 (um), net, driver")
@@ -821,7 +841,9 @@ def main():
     parser.add_argument("--out", help="CSV file for the table")
     parser.add_argument("--tile-lef", help="LEF of the hardened tile (default: ecr_tile/views/ecr_tile.lef beside the build)")
     parser.add_argument("--platform", default=PLATFORM, help="the kit's platform folder")
-    parser.add_argument("--stages", default=",".join(STAGES), help="DEF stages in flow order")
+    parser.add_argument("--stages", default=",".join(STAGES),
+                        help="DEF stages in flow order, each NAME (NAME.def in the build folder) or NAME=PATH")
+    parser.add_argument("--patch-prefix", help="name prefix of a functional ECO's own cells, counted as their own cause")
     args = parser.parse_args()
     try:
         census(args)

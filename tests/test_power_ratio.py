@@ -238,3 +238,20 @@ def test_input_changed_during_a_run_is_found(tmp_path):
     assert power_ratio.changed_inputs(inputs) == []
     path.write_text(path.read_text() + "#2300\n")
     assert power_ratio.changed_inputs(inputs) == [str(path)]
+
+
+def test_netlists_replace_their_rtl_in_either_design(tmp_path):
+    # Release design, then a patched copy whose files lie in another folder
+    files = power_ratio.source_files("tile.v", "top.v", os.path.join(ROOT, "design.json"))
+    assert "tile.v" in files and "top.v" in files
+    assert os.path.join(ROOT, "rtl", "ecr_writer.sv") in files
+    assert not any(path.endswith(("ecr_tile.sv", "ecr_top.sv")) for path in files)
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        design = json.load(handle)
+    design["files"] = [os.path.join("copy", path) for path in design["files"]]
+    patched = tmp_path / "design.json"
+    patched.write_text(json.dumps(design))
+    files = power_ratio.source_files("tile.v", "top.v", str(patched))
+    assert "tile.v" in files and "top.v" in files
+    assert os.path.join(ROOT, "copy", "rtl", "ecr_writer.sv") in files
+    assert not any(path.endswith(("ecr_tile.sv", "ecr_top.sv")) for path in files)

@@ -77,3 +77,28 @@ def test_missing_stage_fails():
     status, output = run_census("placed,eco")
     assert status == 1
     assert "missing DEF" in output
+
+
+def test_stage_from_another_folder(tmp_path):
+    # Copy the clock stage elsewhere and name it, as a later level's stage
+    moved = tmp_path / "late" / "final.def"
+    moved.parent.mkdir()
+    moved.write_text(open(os.path.join(CASE, "clock.def")).read())
+    status, output = run_census(f"placed,late={moved}")
+    assert status == 0
+    assert table_row(output, "late", "hold") == [0, 0, 0, 1, 0, 1, 0, 0, 2, 0, 2]
+    assert f"design repair buffers in {moved}: 1 on 1 nets" in output
+
+
+def test_patch_cells_count_as_their_own_cause():
+    status, output = run_census("placed,clock", "--patch-prefix", "mybuf")
+    assert status == 0
+    assert table_row(output, "clock", "ECO patch") == [0, 0, 0, 0, 0, 0, 1, 0, 1, 0, 1]
+    assert table_row(output, "clock", "other") is None
+    assert "named mybuf#" not in output
+
+
+def test_repeated_stage_name_fails():
+    status, output = run_census(f"placed,placed={os.path.join(CASE, 'clock.def')}")
+    assert status == 1
+    assert "repeats one" in output
