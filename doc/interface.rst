@@ -682,8 +682,8 @@ snapshot then returns the events since the previous copy edge, and the event
 at the copy edge goes to the next snapshot. A counter still wraps at 2^32
 between copy edges.
 
-To read every event once, set ``CONTROL[2]`` to 1 while ``STATUS`` reads 0
-in bits 0 and 1. Then, for each reading, write ``SNAPSHOT``, wait until
+To read every event once, set ``CONTROL[2]`` to 1 while ``STATUS[1]`` reads
+0. Then, for each reading, write ``SNAPSHOT``, wait until
 ``STATUS[1]`` reads 0 and read the counters. The readings taken with the bit
 at 1 add up to every event from the core reset to the last copy edge, each
 in exactly one reading. A snapshot taken with the bit at 0 restarts nothing,
@@ -710,10 +710,17 @@ it. An APB reset counts as a write of the reset values.
      - The set starts to cross at once. Every later snapshot is copied with
        the new value.
      - yes
-   * - ``CONTROL[2]`` changed while ``STATUS[0]`` or ``STATUS[1]`` reads 1
-     - Each snapshot is still copied with the set of the writes before it,
-       but a snapshot that joins or follows a pending one takes that one's
-       set. A driver cannot always tell which reading the change reaches.
+   * - ``CONTROL[2]`` changed while ``STATUS[0]`` reads 1 and ``STATUS[1]``
+       reads 0
+     - The new set crosses after the set on its way. A ``SNAPSHOT`` written
+       after the change waits for it and is copied with the new value.
+     - yes
+   * - ``CONTROL[2]`` changed while ``STATUS[1]`` reads 1
+     - The new set waits until the pending snapshot has completed, and that
+       snapshot is copied with the earlier value. A ``SNAPSHOT`` written
+       after the change joins or follows the pending one and takes the same
+       earlier value, unless the pending one has completed by then. A driver
+       cannot tell which of the two happened.
      - no
    * - ``SNAPSHOT`` written while the core is in reset, clearing or taking its
        set, the first ``apb_clk`` cycle after ``core_rst_n`` rises included

@@ -88,7 +88,24 @@ plusargs = ["+test=sum", "+test=toggle", "+test=resets", "+test=control", "+test
 start = "build/ecr_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "a functional ECO on the routed top of release 1.2"
+except = [
+    # Removed: the old enable and APB handshake gates, and repair buffers on
+    # their nets, which the patch leaves without loads
+    "_39347_", "_39360_", "_39361_", "_39362_",
+    "_40193_", "_40194_", "_40195_", "_40196_",
+    "_40197_", "_40200_", "_40201_", "_40357_",
+    "_40358_", "_40469_", "_40547_", "_40658_",
+    "_40752_", "_44500_", "_44501_", "_44504_",
+    "_44505_", "_44507_", "_44508_", "_44509_",
+    "_44511_", "_44512_", "_44513_", "_44514_",
+    "_44518_", "rebuffer7074", "rebuffer7075", "rebuffer7098",
+    "rebuffer8325",
+    # Added to the clock tree: the patch's four new scan flops, on existing
+    # leaf nets of their own clocks
+    "u_config.u_apb_registers.control[2]$_DFFE_PP_", "u_config.u_apb_registers.held_control[2]$_DFFE_PP_",
+    "u_config.u_apb_registers.snapshot_ahead$_SDFFE_PP0P_", "u_config.u_config_core.cfg_clear_on_snapshot$_SDFFE_PP0P_",
+]
+reason = "a functional ECO on the routed top of release 1.2 removes the gates that the patch leaves without loads and adds four flops on existing clock leaves"
 
 # Targets of the ECO
 [[goal]]
@@ -110,3 +127,9 @@ min = 0.010
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.010
+
+# Power within 2% of release 1.2's recorded 142.49 mW
+[[goal]]
+figure = "power_mw"
+min = 139.64
+max = 145.34
