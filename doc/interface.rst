@@ -692,7 +692,9 @@ so the next snapshot returns its events again.
 Each snapshot is copied with the set of the configuration writes before its
 ``SNAPSHOT`` write. A set written while a snapshot is pending waits until
 that snapshot has completed, and a snapshot waits for a set written before
-it. An APB reset counts as a write of the reset values.
+it. An APB reset counts as a write of the reset values. While the core is
+not ready (``STATUS[2]`` reads 0), sets cross first, so a snapshot pending
+then is copied with the set that the core holds once it is ready.
 
 .. list-table:: Orders of writes and resets with clear on snapshot
    :header-rows: 1
@@ -732,7 +734,11 @@ it. An APB reset counts as a write of the reset values.
    * - ``apb_rst_n`` while ``STATUS[1]`` reads 1
      - The pending snapshot completes after the reset with the set that the
        core held before it, and ``STATUS[1]`` reads 1 until its copy is
-       loaded. The reset values cross after it.
+       loaded. The reset values cross after it. While the core is in reset
+       or clearing (``STATUS[2]`` reads 0), the APB reset drops the pending
+       snapshot instead. No copy has then restarted the counters, so the
+       next snapshot returns its events, and the counter registers read 0
+       until then.
      - yes
    * - ``SNAPSHOT`` written after ``apb_rst_n`` with none pending, the first
        ``apb_clk`` cycle after the reset included

@@ -80,7 +80,7 @@ to_ns = 3242.858
 top = "ecr_snapshot_tb"
 files = ["build/ecr_top_eco1/src/tb/ecr_tb_pkg.sv", "build/ecr_top_eco1/src/tb/ecr_snapshot_tb.sv"]
 inc = ["build/ecr_top_eco1/src/tb"]
-plusargs = ["+test=sum", "+test=toggle", "+test=resets", "+test=control", "+test=apb_reset_parity", "+test=core_reset_first_cycle", "+test=join"]
+plusargs = ["+test=sum", "+test=toggle", "+test=resets", "+test=control", "+test=apb_reset_parity", "+test=core_reset_first_cycle", "+test=join", "+test=order", "+test=order_resets"]
 
 # Release 1.2's final top is the start. Only the patch's cells, their wires
 # and the fill around them may change.
