@@ -15,4 +15,4 @@ eco1-mutants: $(ECO1_SRC)/design.json scripts/eco_mutants.py $(ECO1_CONFIG)
 	python3 scripts/eco_mutants.py --patch $(ECO1_PATCH) --source $(ECO1_SRC) \
 		--design $(ECO1_SRC)/design.json --config $(ECO1_CONFIG) \
 		--model sim/ICGx1_ASAP7_75t_R.sv --out $(ECO1_MUTANTS) --cores 8 --build-jobs 2 \
-		$(ECO1_MUTANTS_FLAGS)
+		--kept eco/ecr_top_eco1.mutants_kept $(ECO1_MUTANTS_FLAGS)

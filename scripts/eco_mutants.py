@@ -1247,6 +1247,21 @@ def print_table(mutants):
         print(f"{mutant.identifier:<{width}}  {mutant.verdict:<8}  {mutant.caught_by:<28}  {change}", flush=True)
 
 
+def read_kept(path):
+    """Return the kept survivors: id, then its reason, a line each."""
+    kept = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            identifier, _, reason = line.partition(" ")
+            if not reason.strip():
+                raise MutantError(f"{path}:{number}: kept mutant {identifier} has no reason")
+            kept[identifier] = reason.strip()
+    return kept
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patch", required=True, help="the RTL patch")
@@ -1266,6 +1281,8 @@ def main():
     parser.add_argument("--list", action="store_true", help="draw and list the mutants, and run nothing")
     parser.add_argument("--keep-builds", action="store_true")
     parser.add_argument("--runtime-cache", default="", help="folder of simulator runtime objects shared by runs")
+    parser.add_argument("--kept", default="", help="survivors that no allowed input sequence can tell apart, "
+                        "one id a line with its reason")
     args = parser.parse_args()
 
     started = time.time()
@@ -1370,15 +1387,25 @@ def main():
         with open(os.path.join(args.out, "survivors.txt"), "w") as handle:
             for mutant in survivors:
                 handle.write(f"{mutant.path}:{mutant.line}  {mutant.identifier}  {mutant.description}\n")
+        # Hold each survivor to the kept list, and each kept entry to a survivor
+        kept = read_kept(args.kept) if args.kept else {}
+        survived_ids = {mutant.identifier for mutant in survivors}
         for mutant in survivors:
-            print(f"SURVIVED {mutant.path}:{mutant.line}  {mutant.description}  ({mutant.identifier})")
+            if mutant.identifier in kept:
+                print(f"KEPT {mutant.path}:{mutant.line}  {mutant.description}: {kept[mutant.identifier]}")
+            else:
+                print(f"SURVIVED {mutant.path}:{mutant.line}  {mutant.description}  ({mutant.identifier})")
+        stale = sorted(identifier for identifier in kept if identifier not in survived_ids)
+        for identifier in stale:
+            print(f"STALE kept entry {identifier}: it was caught or not drawn")
         for mutant in errors:
             print(f"ERROR {mutant.path}:{mutant.line}  {mutant.description}: {mutant.detail}")
-        print(f"eco_mutants: {len(live)} mutants, {len(caught)} caught, {len(survivors)} survived, "
-              f"{len(errors)} not built, {elapsed:.0f} s")
+        unkept = [mutant for mutant in survivors if mutant.identifier not in kept]
+        print(f"eco_mutants: {len(live)} mutants, {len(caught)} caught, {len(survivors)} survived "
+              f"({len(survivors) - len(unkept)} kept with a reason), {len(errors)} not built, {elapsed:.0f} s")
         if errors:
             return 2
-        return 1 if survivors else 0
+        return 1 if unkept or stale else 0
     except (MutantError, OSError, subprocess.TimeoutExpired, tomllib.TOMLDecodeError, KeyError) as error:
         print(f"eco_mutants: FAIL: {error}", file=sys.stderr)
         return 2

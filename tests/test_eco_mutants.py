@@ -192,3 +192,13 @@ def test_fingerprint_sees_a_change(tmp_path):
     before = eco_mutants.fingerprint([str(path)])
     path.write_text("module bench; initial $finish; endmodule\n")
     assert eco_mutants.fingerprint([str(path)]) != before
+
+
+# Read the kept survivors, and refuse one without a reason
+def test_kept_list_needs_reasons(tmp_path):
+    kept = tmp_path / "kept"
+    kept.write_text("# comment\nmodule.10.stuck_0.condition the term is implied by another\n")
+    assert eco_mutants.read_kept(str(kept)) == {"module.10.stuck_0.condition": "the term is implied by another"}
+    kept.write_text("module.10.stuck_0.condition\n")
+    with pytest.raises(eco_mutants.MutantError):
+        eco_mutants.read_kept(str(kept))
