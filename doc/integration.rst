@@ -272,14 +272,16 @@ functional mode.
      - ``scan_in`` and ``scan_out`` 6k to 6k+5 for tile k
    * - 15 of the top
      - core
-     - 476 (11 chains) and 477 (chains 51, 55, 59, 62)
+     - 472, and 473 in chains 55 and 62 (release 1.3: and 49)
      - ``scan_in`` and ``scan_out`` 48 to 62
    * - 1 of the top
      - APB
-     - 360
+     - 360 (release 1.3: 363)
      - ``scan_in[63]``, ``scan_out[63]``
 
-That is 25,280 flops, 2,222 in each tile and 7,504 in the top. The chains
+That is 25,218 flops, 2,222 in each tile and 7,442 in the top, and 25,222
+with 7,446 in the top in release 1.3. The counts come from the chain files
+of the routed top (``make views``). The chains
 are stitched by place after global placement, and the top's again by leaf
 clock net after its clock tree, so their order comes from the layout. The
 tile's place stage writes its order file as ``build/ecr_tile/scan_chains.txt``
@@ -331,6 +333,31 @@ macros is an estimate. Simulate the block with the project's models named in
 the table. The kit's RAM model ORs write data into the old word and drives
 unknowns while ``ce_in`` is low, and its regfile model has one port and no
 write mask, unlike its LEF.
+
+Release 1.3
+-----------
+
+Release 1.3 adds clear on snapshot to the event counters as a functional
+ECO on the routed top of release 1.2. For the chip this changes the
+following, and nothing else.
+
+* ``CONTROL[2]`` is new, reset 0. With it at 0 the counters count on as in
+  release 1.2. A driver that sets it reads the events since its last
+  snapshot, and must keep to the orders in *Coverage recorder interface*,
+  Counters and snapshots. A snapshot pending at an APB reset now completes
+  after the reset, where release 1.2 abandoned it.
+* The outline, pins, port budgets, supplies and clocks are unchanged. The
+  LEF of the ECO'd top equals release 1.2's byte for byte.
+* Four flops are new and on the scan chains: three on the APB chain, now 363
+  flops, and one on core chain 49, now 473. Both chains changed parity from
+  0 to 1, so they now return their data inverted. The hand-off chain file
+  gives the new order.
+* The top's slack is unchanged at +30.5 ps setup and +14.6 ps hold, since
+  its worst paths lie outside the change. The top's full-load power rose
+  0.02 mW (``027-eco1``).
+
+The ECO's views are built by ``make eco1-views`` into
+``build/handoff_eco1/``, in the same form as the views below.
 
 Limits of the hand-off
 ----------------------

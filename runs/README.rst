@@ -252,3 +252,21 @@ own area.
      - as ``022-signoff``
      - 0
      - 6,216 um2 of top cells
+   * - ``026-readings``
+     - readings of release 1.2 without a new design: the top's power rise
+       from 1.1 split by class, and the tile's worst functional paths
+     - +30.5
+     - 0
+     - +14.6
+     - as ``022-signoff``
+     - 0
+     - as ``025-release``
+   * - ``027-eco1``
+     - clear on snapshot as a functional ECO on release 1.2's routed top:
+       333 cells added, 33 removed, 21 resized in place, none moved
+     - +30.5
+     - 0
+     - +14.6
+     - not run again, the ECO routes only the nets it touches
+     - 0
+     - 6,243 um2 of top cells

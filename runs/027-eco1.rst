@@ -1,0 +1,187 @@
+Clear on snapshot as a functional ECO on the routed top
+=======================================================
+
+Release 1.3 adds ``CONTROL[2]``, clear on snapshot (*Coverage recorder
+interface*, Counters and snapshots). The top was signed off as release 1.2,
+so the change was made as a late change: the RTL, scripts and databases of
+1.2 stay as they are, and the ECO works on 1.2's routed top with every
+unchanged cell locked. The tile is not changed. Every figure below comes
+from one build on this machine: the 1.2 levels rebuilt by ``make`` from
+commit 8510dae, then ``make eco1-layout``, the ECO's project checks, and
+``signoff run signoff/ecr_top_eco1.toml --record`` on a copy of that build.
+
+Change and its cases
+--------------------
+
+The patch ``eco/ecr_top_eco1.patch`` adds the bit to ``CONTROL``, carries it
+to the core with the rest of the set, and lets each counter restart from the
+copy edge's own event. Working the change through the 1.2 RTL gave the cases
+E1 to E3 (*Design review*), each fixed in the patch and each with a run of
+the snapshot bench that fails once its fix is taken out (``make
+eco1-faults``)::
+
+   eco1 faults: e1 fails +test=apb_reset_parity: ... one in flight with a slow core_clk ...
+   eco1 faults: e2 fails +test=core_reset_first_cycle: ... write completing at apb_clk edge ...
+   eco1 faults: e3 fails +test=join: join, burst 0 at 29.9 ns: PRIMITIVES reads 0 ...
+
+The release bench runs unchanged on the patched RTL and passes. The snapshot
+bench has nine runs, written from the interface description, and passes on
+the patched RTL in Verilator and on the synthesized and routed netlists in
+the project's simulator (``make eco1-bench``).
+
+Patch of the routed netlist
+---------------------------
+
+Synthesis of the patched copy, with the release's script and settings, gave
+29,616 cells against 1.2's 29,671. Synthesis optimizes the whole design
+again, so gate and net names differ throughout and only register names
+match. ``scripts/eco_patch.py`` compares the next state of every register of
+1.2's routed netlist with the patched synthesis, by 4,096 random patterns and
+an exact check behind them, and copies only the target gates whose output
+matches no existing net::
+
+   eco_patch: exact check: u_config.u_apb_registers.snapshot_wanted differs; its counterexample joins the next round
+   eco_patch: exact check: 7446 next states and 4528 sinks equal to the target
+   eco_patch: 290 changed registers
+   eco_patch: 4 new registers
+   eco_patch: 23 changed clock gates
+   eco_patch: target delta 539 cells, added 325, removed 33, reconnected 285 pins
+
+The synthesized delta is 539 gates: the gates of the patched synthesis in the
+cones of the changed and new registers that match no net of 1.2. Synthesis
+folds the clear into each counter's incrementer, so its own delta is larger
+than the patch, which keeps 1.2's incrementers and adds one AND gate a
+counter bit (248 of the 325 cells). The first round matched one net of the
+``snapshot_wanted`` logic falsely by signature, which needs some 20 inputs
+at exact values to tell apart; the exact check found it and the second round
+was clean.
+
+The four new flops took their clocks by query (E4). ``held_control[2]``
+joined the clock gate of ``held_control[0]``. The group of ``control[2]`` is
+ungated in 1.2, so it took an ungated leaf of ``apb_clk`` with a hold
+multiplexer, and ``snapshot_ahead`` and ``cfg_clear_on_snapshot`` are
+ungated in the patched synthesis too. None took the snapshot copy's gate.
+The patched routed netlist, the placed ECO before routing and the routed ECO
+were each proved equal to the patched RTL::
+
+   equivalence: 4792 of 4792 compare points compared, 864 outputs, 3712 box pins, 0 open, 0 broken
+
+Layout
+------
+
+``flow/ecr_top/eco1_place.tcl`` removes the fill, applies the patch, swaps
+each new flop for its scan twin, stitches it into a chain of its own clock
+next to the nearest flop, and legalizes the new cells with every start cell
+locked::
+
+   eco1: stitched u_config.u_apb_registers.control\[2\]$_DFFE_PP_ into chain scan_in[63] after u_config.u_apb_registers.control\[1\]$_DFFE_PP_, 1.62 um away, on its clock net
+   eco1: stitched u_config.u_config_core.cfg_clear_on_snapshot$_SDFFE_PP0P_ into chain scan_in[49] after g_tile\[2\].u_tile_clock.tile_rst_n$_DFF_P_, 17.87 um away, on its clock net
+   eco1: 325 new cells placed, median 0.46 um and at most 6.99 um from their pins' centres
+   eco1: 0 start cells moved, 0 resized
+
+Before repair the new clear net drove 248 gates unbuffered, and setup was
+-772.5 ps at SS. ``flow/ecr_top/eco1_route.tcl`` buffered it to the kit's
+slew and load limits, repaired setup and hold with eco.tcl's margins of
+20 ps and 15 ps, and routed the touched nets. Round 1 left the counter paths
+at -25.3 ps, timed partly on 1.2's parasitics. Round 2 on the extracted
+wires closed them, mostly by threshold swaps. A start cell is resized only
+where the larger cell fits in place (E5). Three upsizes would have moved a
+neighbour and were undone::
+
+   eco1: undid the resize of start cell _46141_ from AND3x1_ASAP7_75t_SL to AND3x4_ASAP7_75t_SL, which would overlap a neighbour
+   eco1: 784 nets rerouted and 0 routing violations left after round 2
+   eco1: setup 20.10 ps and hold 35.62 ps at SS after routing
+   eco1: setup 234.58 ps and hold 15.00 ps at FF after routing
+   eco1: setup 20.26 ps and hold 81.33 ps at SS through the new cells
+   eco1: setup 412.07 ps and hold 30.78 ps at FF through the new cells
+
+Twenty-one start cells were resized in place: thirteen changed threshold
+only, and ``_38651_``, ``_40353_``, ``_40356_``, ``_40418_``, ``_46053_``,
+``_46121_``, ``_46167_`` and ``hold11968`` changed size. The full list is in
+the stage's log.
+
+Frozen layout
+-------------
+
+The sign-off's frozen check compares the ECO's final layout with 1.2's
+final DEF. Ports, pins, pin order, outline, placement and clock tree keep
+with 37 named exceptions: the 33 cells that the patch leaves without loads,
+and the four new flops on existing clock leaves. Fill does not count as
+placement. Layers V7, M8, V8 and M9 are unchanged. Every lower layer
+changed, so none of them is frozen. A run of the frozen check with every
+layer listed counted the changes as M1 755, M2 799, M3 789, M4 528, M5 239,
+M6 124 and M7 28.
+
+Results
+-------
+
+.. list-table:: Release 1.2 against the ECO of release 1.3
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.2
+     - 1.3 ECO
+   * - Cells: synthesized, placed at the top
+     - 29,671, 40,149
+     - 29,616, 40,449
+   * - Cells added, removed, resized, moved (sign-off)
+     -
+     - 333, 33, 21, 0
+   * - Nets rerouted (sign-off)
+     -
+     - 818
+   * - Top slack, functional: setup at SS, hold at FF
+     - +30.5 ps, +14.6 ps
+     - +30.5 ps, +14.6 ps
+   * - Top slack, shift: setup at SS, hold at FF
+     - +362.5 ps, +14.6 ps
+     - +360.9 ps, +14.6 ps
+   * - Standard-cell power at full load: top, design
+     - 10.7182 mW, 47.5217 mW
+     - 10.7388 mW, 47.5423 mW
+   * - Idle and binning-only power against full load
+     - 11.07%, 18.42%
+     - 11.08%, 18.44%
+   * - Sign-off power with tiles and SRAMs
+     - 142.49 mW
+     - 142.51 mW
+   * - Flops behind clock gates: design, top's own
+     - 98.0%, 93.1%
+     - 97.9%, 93.0%
+   * - SLVT share: top, design
+     - 22.6%, 13.2%
+     - 22.5%, 13.2%
+   * - Hold buffers within 30 ps of setup
+     - 0 of 3,673
+     - 0 of 3,674
+
+The top's worst paths are start paths, so its slack is 1.2's. The new paths
+have +20.3 ps of setup and +30.8 ps of hold in the flow. The top's own power
+rose 0.0206 mW (0.19%).
+
+Turnaround
+----------
+
+.. list-table:: Wall time of one rebuild on this machine, under the same load
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Seconds
+   * - Whole top flow, synthesis to final DEF
+     - 293
+   * - ECO: synthesis of the patched copy
+     - 41
+   * - ECO: patch of the routed netlist, two rounds
+     - 144
+   * - ECO: placement, proof of the placed netlist, routing, fill
+     - 80
+   * - ECO: GDS
+     - 21
+
+From 1.2's routed database to the ECO's GDS took 245 s, against 293 s for a
+whole top flow to its final DEF. The exact check of the patch takes most of
+it. The ECO's gain is not speed on a block that lays out in five minutes.
+It is that the signed-off layout stays as it was outside 333 cells and
+their wires.
