@@ -226,7 +226,7 @@ placements.
        toggles to 0.
      - ``+test=apb_reset_parity`` in the snapshot bench, after an odd and an
        even number of snapshots and with one in flight.
-     - open
+     - closed (``027-eco1``)
    * - E2
      - The first snapshot after a core reset. With ``CONTROL`` 0x7 landed, a
        core reset and a ``SNAPSHOT`` write in the first APB cycle after it,
@@ -240,7 +240,7 @@ placements.
        its set.
      - ``+test=core_reset_first_cycle`` in the snapshot bench, with no traffic
        after the reset.
-     - open
+     - closed (``027-eco1``)
    * - E3
      - A ``SNAPSHOT`` write while one is pending. Release 1.2 takes one more
        snapshot after the pending one. With clear on snapshot, copy A
@@ -253,7 +253,7 @@ placements.
        the release bench checks.
      - ``+test=join`` in the snapshot bench, and the release bench's
        snapshot burst with the bit at 0.
-     - open
+     - closed (``027-eco1``)
    * - E4
      - The clock of a new flop. Synthesis puts registers that share an
        enable behind one gate. A new flop on the wrong gate, such as the
@@ -265,7 +265,7 @@ placements.
        synthesis left the group ungated.
      - Equivalence of the placed ECO with the patched RTL before routing,
        and of the routed ECO at sign-off.
-     - open
+     - closed (``027-eco1``)
    * - E5
      - A start cell resized by repair may not fit between its locked
        neighbours. Detailed placement then moves it, which the frozen
@@ -274,4 +274,4 @@ placements.
      - Repair buffers and sizes new cells. A start cell is resized only
        where the larger cell fits in place, and each such cell is listed.
      - The frozen placement check of ``ecr_top_eco1``.
-     - open
+     - closed (``027-eco1``)

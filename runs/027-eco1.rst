@@ -5,10 +5,28 @@ Release 1.3 adds ``CONTROL[2]``, clear on snapshot (*Coverage recorder
 interface*, Counters and snapshots). The top was signed off as release 1.2,
 so the change was made as a late change: the RTL, scripts and databases of
 1.2 stay as they are, and the ECO works on 1.2's routed top with every
-unchanged cell locked. The tile is not changed. Every figure below comes
-from one build on this machine: the 1.2 levels rebuilt by ``make`` from
-commit 8510dae, then ``make eco1-layout``, the ECO's project checks, and
-``signoff run signoff/ecr_top_eco1.toml --record`` on a copy of that build.
+unchanged cell locked. The tile is not changed. The figures come from one
+build on this machine: the 1.2 levels rebuilt by ``make``, then ``make
+eco1-layout``, the ECO's project checks, and ``signoff run
+signoff/ecr_top_eco1.toml --record`` on a clone of commit 264d398 with a
+copy of that build. The patch's RTL and layout did not change after that
+commit, only its bench. The wall times come from a second, full rebuild in
+a scratch folder, whose final DEF files of the 1.2 top and of the ECO equal
+these byte for byte.
+
+The ECO's whole sign-off took 68 minutes and passed, with its frozen table
+and goals, and wrote its figures to ``runs/signoff.csv``::
+
+   PASS  frozen       11 of 11 items passed, 335 s
+   PASS  goals        11 of 11 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ecr_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+On the same build, release 1.2's levels passed their whole sign-off again
+with sign-off 1.6d::
+
+   SIGNOFF PASS ecr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ecr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Change and its cases
 --------------------
