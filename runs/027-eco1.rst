@@ -130,6 +130,13 @@ changed, so none of them is frozen. A run of the frozen check with every
 layer listed counted the changes as M1 755, M2 799, M3 789, M4 528, M5 239,
 M6 124 and M7 28.
 
+One try held the ECO's routing under M7, to keep M7 and V6 as well. With
+both stages' routing layers and the detailed route's top layer at M6, the
+router took the M7 wires off the nets it touched and rerouted 7,312 nets
+where it had rerouted 818. M7 then had 3,298 changes instead of 28, and 31
+start cells were resized instead of 21. The try was dropped, and the
+stages route up to M7 as the release top does.
+
 Results
 -------
 
@@ -170,13 +177,72 @@ Results
    * - SLVT share: top, design
      - 22.6%, 13.2%
      - 22.5%, 13.2%
+   * - Flat timing, functional: setup at SS, hold at FF
+     - +23.0 ps, +13.4 ps
+     - +23.0 ps, +13.4 ps
+   * - Sign-off drop of the top, and summed drop at 1.25 times full load
+     - 1.70%, 0.79% (VDD) and 0.99% (VSS)
+     - 1.70%, 0.79% (VDD) and 0.99% (VSS)
    * - Hold buffers within 30 ps of setup
      - 0 of 3,673
      - 0 of 3,674
+   * - Buffers and inverters that the layout adds to the top, kept
+     - 10,598
+     - 10,623, of them 21 patch inverters and 8 repair cells of the ECO
 
 The top's worst paths are start paths, so its slack is 1.2's. The new paths
 have +20.3 ps of setup and +30.8 ps of hold in the flow. The top's own power
 rose 0.0206 mW (0.19%).
+
+Project checks
+--------------
+
+Every project check ran on the ECO'd top of this build, each by its make
+target, and passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result
+   * - ``eco1-scan-check``
+     - all 64 chains shift, the four new flops included
+   * - ``eco1-four-state``
+     - no control output unknown after either reset, on the patched RTL
+   * - ``eco1-equivalence-top``
+     - the routed ECO equal to the patched RTL, 4,792 of 4,792 points
+   * - ``eco1-views``, ``eco1-views-check``
+     - every hand-off view written and read back; every slack with the
+       hand-off SDC within 0.0000 ps of the committed constraints'; the LEF
+       equal to release 1.2's byte for byte
+   * - ``eco1-power-table``, ``eco1-ir-summed``
+     - the figures in the table above
+   * - ``eco1-gated-flops``, ``eco1-threshold-share``
+     - 97.9% of the design's flops gated; SLVT 22.5% at the top
+   * - ``eco1-hold-on-setup``, ``eco1-repair-buffers``
+     - 0 of 3,674 hold buffers; 10,623 buffers and inverters kept
+   * - ``eco1-flat-timing``
+     - functional +23.04 ps setup at SS and +13.38 ps hold at FF, shift
+       +360.90 ps and +13.38 ps
+   * - ``eco1-record-bus``, ``eco1-tile-budgets``
+     - latest record arrival 248.0 ps after the mean clock against 300 ps;
+       every tile pin within its budget, least margins 12.2 ps early at the
+       record pins and 20.9 ps late at ``cov_ready`` (1.2: 12.3 ps and
+       21.0 ps)
+   * - ``eco1-bench``
+     - 27 runs: the nine snapshot runs on the patched RTL, the synthesized
+       netlist and the routed netlist
+   * - ``eco1-faults``
+     - each of E1 to E3 fails its run once its fix is taken out
+   * - ``eco1-mutants``
+     - 215 mutants of the changed lines, 202 caught by the two benches, 13
+       kept with a reason (``eco/ecr_top_eco1.mutants_kept``), in 27 minutes
+
+The first mutant run, before the ``order`` and ``order_resets`` runs
+existed, left 31 survivors in the ordering of the two handshakes. The two
+runs caught 18 of them. Of the 13 kept, none is proved equivalent. Each
+reason comes from reading the RTL.
 
 Turnaround
 ----------
