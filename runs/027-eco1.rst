@@ -22,6 +22,13 @@ and goals, and wrote its figures to ``runs/signoff.csv``::
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS ecr_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+A second whole run of the same configuration with ``--release``, on commit
+98c8e56 and the same layout, passed the release bars too and compared all
+18 recorded figures::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ecr_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
 On the same build, release 1.2's levels passed their whole sign-off again
 with sign-off 1.6d::
 
