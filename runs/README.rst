@@ -270,3 +270,12 @@ own area.
      - not run again, the ECO routes only the nets it touches
      - 0
      - 6,243 um2 of top cells
+   * - ``028-release``
+     - release 1.3 signed off by ``make signoff SIGNOFF_RELEASE=1`` from a
+       clean checkout, release 1.2's levels included
+     - +30.5
+     - 0
+     - +14.6
+     - as ``027-eco1``
+     - 0
+     - as ``027-eco1``
