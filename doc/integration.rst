@@ -357,7 +357,13 @@ following, and nothing else.
   0.02 mW (``027-eco1``).
 
 The ECO's views are built by ``make eco1-views`` into
-``build/handoff_eco1/``, in the same form as the views below.
+``build/handoff_eco1/``, in the same form as the views below. The tile's
+views are release 1.2's, unchanged. Of the top's views only the LEF is
+unchanged, so take its GDS, netlists, SPEF, Liberty, chain file and
+stand-alone SDC files from this folder. In the SDC files the mean clock
+arrival at SS moved from 492.5 to 492.6 ps for ``core_clk`` and from 207.9
+to 208.5 ps for ``apb_clk``, and the port delays name another reference
+register (``028-release``).
 
 Limits of the hand-off
 ----------------------
@@ -365,10 +371,12 @@ Limits of the hand-off
 Every figure that rests on the SRAM views is an estimate, as `SRAMs`_ says,
 and the GDS holds no SRAM layout.
 
-The delivered databases are those that ``make signoff`` rebuilt from a clean
-checkout of the release 1.2 commit (run ``025-release``). Release 1.2 in the
-README gives the verdicts of both levels and of every project check. These
-limits stand:
+The delivered databases of release 1.3 are those that ``make signoff``
+rebuilt from a clean checkout of its commit, 6fb5d48 (run ``028-release``):
+the tile and the ECO'd top. Those of release 1.2 came from its commit,
+524b506 (run ``025-release``), and that commit rebuilds them byte for byte.
+Release 1.3 and Release 1.2 in the README give the verdicts of each level
+and of every project check. These limits stand:
 
 * The sign-off has no crosstalk analysis, and the top's router was set to
   leave crosstalk alone (``018-repair-load``). The record bus is the largest
