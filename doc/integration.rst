@@ -194,8 +194,9 @@ before it accepts a transfer. A transfer at one of the first five
 discarded. An APB reset returns the registers to their reset values, which
 the core then takes as after a write. Traffic goes on, but the grid changes
 under it, so reset the APB domain alone only while the slice is idle or uses
-the reset grid. *Coverage recorder interface*, section *Resets*, gives the
-exact windows.
+the reset grid. On a grid other than the reset grid, write ``GRID`` back
+before the next transfer. *Coverage recorder interface*, section *Resets*,
+gives the exact windows.
 
 Port budgets
 ------------

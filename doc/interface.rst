@@ -300,7 +300,8 @@ The bin range and the stamp box are inclusive. The bin range says which bins
 to visit, and it must hold every bin that the stamp box reaches, because a
 bin outside the range is never visited. The stamp box limits coverage, and a
 stamp outside it is never emitted. An empty stamp box (a minimum above its
-maximum) culls every bin that is visited.
+maximum) culls every bin that is visited, and an empty bin range visits no
+bin.
 
 Bin ownership and the grid
 --------------------------
@@ -457,7 +458,9 @@ port, the slice returns the command on the completion port, with
 order. A command for a bin that holds no record completes with no coverage.
 A command whose bin is not owned, not in the grid, or has
 ``replay_bin[15:14]`` nonzero completes with ``replay_done_error`` set and no
-coverage.
+coverage. A command in error still reads the bin table once, in the bank of
+the local index that ``replay_bin[13:0]`` gives (index mod 4), and changes
+nothing.
 
 ``replay_ready`` is low while ``CONTROL.replay`` is 0, while four commands
 wait in the queue for their take, while 32 commands are between their
@@ -514,14 +517,15 @@ Ordering and collisions
    * - Completions
      - Command order. An error or empty command completes in its turn.
    * - Takes and appends in one bin table bank
-     - The take goes first and the append follows in a later cycle. Nothing
-       else is seen at the ports.
+     - The take goes first. An append waits while takes of its bank,
+       commands in error included, follow one a cycle, and binning stops
+       until a cycle without one.
    * - Record reads and appends on one record store bank
      - The read goes first and the append waits a cycle. Nothing else is seen.
    * - Slots freed by a walk and slots taken by appends
      - A freed slot can go to an append from the cycle after its free. No
        slot is ever held by two lists, so no record is lost or replayed twice.
-       Binning waits only under the rule of `Binning`_.
+       Binning waits for slots only under the rule of `Binning`_.
    * - Several tiles that can take a record
      - The round-robin rule of `Replay`_.
    * - Bin table clear and traffic
@@ -597,7 +601,7 @@ changes nothing.
    * - 0x010
      - ``STATUS``
      - RO
-     - 0x1
+     - 1 in ``[0]``
      - ``[0]`` configuration transfer pending, ``[1]`` snapshot pending,
        ``[2]`` core ready (out of reset, bin table clear, configuration held)
    * - 0x014
@@ -647,21 +651,25 @@ changes nothing.
      - 0
      - Cycles with at least one tile clock enabled, reset aside
 
+Bits that the map does not list read 0, and writes to them are ignored.
+
 Configuration registers are copied to the core as one set after each write.
 The copy lands within 12 ``core_clk`` cycles plus 4 ``apb_clk`` cycles, and
 ``STATUS[0]`` reads 0 only once it has landed. In release 1.3 a set written
-while a snapshot is pending starts that time when the snapshot completes. After an APB reset ``STATUS``
-reads 0x1 until the reset values have landed in the core, and bit 2 shows
-the core's state at any time.
+while a snapshot is pending starts that time when the snapshot completes.
+After an APB reset ``STATUS[0]`` reads 1 until the reset values have landed
+in the core.
 
 The core uses the set that it holds at each step, not the set of the
 transfer that started the work. ``CONTROL`` acts on acceptance at the ports,
 and ``TILE_ENABLE`` on each record as it is sent, so both may change at any
 time. ``GRID`` acts on every bin that the writer visits and on every take.
 Change it only while ``replay_binned`` is 1 and no command is between its
-transfer and its completion. Otherwise one primitive's records can be placed
-by two grids, and a take can look for a bin by another grid than the one
-that placed its records.
+transfer and its completion, and start no transfer until ``STATUS[0]``
+reads 0. Lists are kept by local index, so the records that bins hold when
+``GRID`` changes are returned by the bins of the new grid with the same
+local index. Replay every bin that holds records before you change
+``GRID``, or write the earlier grid back before the next transfer.
 
 Counters and snapshots
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -796,7 +804,8 @@ reset reaches the core logic at the third or fourth edge, and the tiles one
 edge later. A transfer at one of the first five edges may be accepted, and is
 then discarded with the rest of the traffic. From the sixth edge on,
 ``prim_ready``, ``replay_ready``, ``cov_valid`` and ``replay_done_valid`` are
-0.
+0. Before then, coverage and completion transfers are free, and ``cov_valid``
+and ``replay_done_valid`` may fall without a transfer.
 After ``core_rst_n`` rises, the slice clears its bin table for 128 cycles and
 takes the configuration. Only then do ``prim_ready`` and ``replay_ready``
 rise, and no transfer is accepted before. With the APB domain out of reset
@@ -810,7 +819,8 @@ and counter reads return 0 from then on until the next snapshot.
 
 After ``apb_rst_n`` falls, ``apb_pready`` is 0 from the fourth ``apb_clk``
 edge on. An access that completes before then completes normally, and the
-reset may then undo its write. After ``apb_rst_n`` rises, ``apb_pready``
+reset may then undo its write. A ``SNAPSHOT`` write that completes before
+then is pending at the reset. After ``apb_rst_n`` rises, ``apb_pready``
 stays low until the synchronized reset has released (2 to 3 ``apb_clk``
 cycles). An access that is waiting then, or that starts in that time, waits
 and then completes normally, and its write lands after the reset.
