@@ -265,15 +265,12 @@ ci:
 	signoff run signoff/ecr_tile.toml --only lock,design,bench --out $(BUILD)/ci/ecr_tile.function
 	$(MAKE) ci-flow
 	$(MAKE) early
-	$(MAKE) eco1-source
-	signoff run signoff/ecr_top_eco1.toml --only lock,design,bench --out $(BUILD)/ci/ecr_top_eco1.function
-	python3 scripts/eco_bench.py --work $(BUILD)/ci/eco1_bench
+	python3 scripts/bench_runs.py --work $(BUILD)/ci/snapshot_bench
+	$(MAKE) register-bench rate-bench
 
 # Shrink the routed top's picture for the README
 doc/images/ecr_top_final.png: $(TOP)/final.png
 	convert $< -resize 1400x $@
 
-# Hand-off and report targets, one file a topic, then the release 1.3 checks,
-# whose rules name views by the lists of the hand-off file
-include $(sort $(filter-out mk/eco1_checks.mk,$(wildcard mk/*.mk)))
-include mk/eco1_checks.mk
+# Hand-off, report and bench targets, one file a topic
+include $(sort $(wildcard mk/*.mk))

@@ -32,7 +32,7 @@ module ecr_config (
 );
 
     logic         config_request;
-    logic [1:0]   held_control;
+    logic [2:0]   held_control;
     logic [17:0]  held_grid;
     logic [7:0]   held_tile_enable;
     logic         config_acknowledge;
@@ -40,6 +40,7 @@ module ecr_config (
     logic         snapshot_request;
     logic         snapshot_acknowledge;
     logic [255:0] counter_snapshot;
+    logic         clear_on_snapshot;
 
     // Serve the registers on the APB clock
     ecr_apb_registers u_apb_registers (
@@ -82,7 +83,8 @@ module ecr_config (
         .cfg_binning_enable (cfg_binning_enable),
         .cfg_replay_enable  (cfg_replay_enable),
         .cfg_tile_enable    (cfg_tile_enable),
-        .cfg_held           (cfg_held)
+        .cfg_held           (cfg_held),
+        .cfg_clear_on_snapshot (clear_on_snapshot)
     );
 
     // Count events on the core clock
@@ -100,7 +102,8 @@ module ecr_config (
         .tile_clock_request   (tile_clock_request),
         .snapshot_request     (snapshot_request),
         .snapshot_acknowledge (snapshot_acknowledge),
-        .counter_snapshot     (counter_snapshot)
+        .counter_snapshot     (counter_snapshot),
+        .clear_on_snapshot    (clear_on_snapshot)
     );
 
 endmodule

@@ -5,7 +5,7 @@ module ecr_config_core (
     input  logic        rst_n,
     input  logic        table_ready,
     input  logic        config_request,
-    input  logic [1:0]  held_control,
+    input  logic [2:0]  held_control,
     input  logic [17:0] held_grid,
     input  logic [7:0]  held_tile_enable,
     output logic        config_acknowledge,
@@ -17,7 +17,8 @@ module ecr_config_core (
     output logic        cfg_binning_enable,
     output logic        cfg_replay_enable,
     output logic [7:0]  cfg_tile_enable,
-    output logic        cfg_held
+    output logic        cfg_held,
+    output logic        cfg_clear_on_snapshot
 );
 
     logic request_synced;
@@ -56,6 +57,7 @@ module ecr_config_core (
             cfg_phase_x <= 1'b0;
             cfg_phase_y <= 1'b0;
             cfg_tile_enable <= 8'hff;
+            cfg_clear_on_snapshot <= 1'b0;
         end else if (capture) begin
             cfg_binning_enable <= held_control[0];
             cfg_replay_enable <= held_control[1];
@@ -64,6 +66,7 @@ module ecr_config_core (
             cfg_phase_x <= held_grid[16];
             cfg_phase_y <= held_grid[17];
             cfg_tile_enable <= held_tile_enable;
+            cfg_clear_on_snapshot <= held_control[2];
         end
     end
 

@@ -14,13 +14,15 @@ module ecr_counters (
     input  logic [7:0]   tile_clock_request,
     input  logic         snapshot_request,
     output logic         snapshot_acknowledge,
-    output logic [255:0] counter_snapshot
+    output logic [255:0] counter_snapshot,
+    input  logic         clear_on_snapshot
 );
 
     logic [7:0]  event_pulse;
     logic [31:0] counter [8];
     logic        request_synced;
     logic        copy;
+    logic        restart;
 
     // Register the event pulses
     // The tile clock event repeats the enable terms of the tile clock units without their
@@ -41,10 +43,16 @@ module ecr_counters (
     end
 
     // Count each event, wrapping at 2^32
+    // With clear on snapshot, a counter restarts at the copy edge from that edge's own
+    // event, so that each event lands in exactly one snapshot.
+    assign restart = copy & clear_on_snapshot;
+
     for (genvar i = 0; i < 8; i++) begin : g_counter
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 counter[i] <= 32'd0;
+            end else if (restart) begin
+                counter[i] <= {31'd0, event_pulse[i]};
             end else if (event_pulse[i]) begin
                 counter[i] <= counter[i] + 32'd1;
             end

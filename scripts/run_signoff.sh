@@ -1,5 +1,5 @@
 #!/bin/bash
-# Whole sign-off of both levels and the ECO
+# Whole sign-off of both levels
 set -o pipefail
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
@@ -41,7 +41,7 @@ signoff_level() {
     [ $status -eq 0 ] && grep -q "^SIGNOFF PASS $1" "$logs/$1.log"
 }
 
-# Rebuild both levels to GDS, the top's ECO included
+# Rebuild both levels to GDS
 step layout make tile top || { echo "signoff: layout failed, nothing else runs"; exit 1; }
 
 # Judge the tile first, since the top reads its views
@@ -64,6 +64,10 @@ step ecr_tile signoff_level ecr_tile
     step equivalence-top make equivalence-top
     step repair-buffers make repair-buffers
     step hold-on-setup make hold-on-setup
+    step snapshot-bench make snapshot-bench
+    step register-bench make register-bench
+    step rate-bench make rate-bench
+    step faults make faults
 ) > "$logs/checks.out" 2>&1 &
 checks=$!
 step ecr_top signoff_level ecr_top
@@ -76,42 +80,10 @@ step ir-summed make ir-summed
 step record-bus make record-bus
 step tile-budgets make tile-budgets
 
-# Build the release 1.3 ECO on the release top, judge it, and run every
-# project check on it. Its checks read the ECO's layout as it stands and
-# start no layout stage, so they run only after its layout step passed.
-if step eco1-layout make eco1-layout; then
-    (
-        step eco1-scan make eco1-scan-check
-        step eco1-four-state make eco1-four-state
-        step eco1-power make eco1-power-table
-        step eco1-gated make eco1-gated-flops
-        step eco1-threshold make eco1-threshold-share
-        step eco1-equiv-tile make eco1-equivalence-tile
-        step eco1-equiv-top make eco1-equivalence-top
-        step eco1-views make eco1-views
-        step eco1-views-check make eco1-views-check
-        step eco1-repair make eco1-repair-buffers
-        step eco1-hold-setup make eco1-hold-on-setup
-        step eco1-bench make eco1-bench
-        step eco1-faults make eco1-faults
-        step eco1-mutants make eco1-mutants
-    ) > "$logs/eco1_checks.out" 2>&1 &
-    checks=$!
-    step ecr_top_eco1 signoff_level ecr_top_eco1
-    wait $checks
-    cat "$logs/eco1_checks.out"
-    step eco1-flat make eco1-flat-timing
-    step eco1-ir-summed make eco1-ir-summed
-    step eco1-record-bus make eco1-record-bus
-    step eco1-budgets make eco1-tile-budgets
-else
-    echo "signoff: the ECO's layout failed, so neither its sign-off nor its checks run"
-fi
-
-# Report every step: 21 of release 1.2 and 20 of the ECO
+# Report every step
 echo "signoff: summary"
 sed 's/^/  /' "$summary"
-if grep -q ' FAIL ' "$summary" || [ "$(wc -l < "$summary")" -ne 41 ]; then
+if grep -q ' FAIL ' "$summary" || [ "$(wc -l < "$summary")" -ne 25 ]; then
     echo "signoff: FAIL"
     exit 1
 fi

@@ -71,3 +71,12 @@ reason = "held data, captured only after the synchronized toggle changes"
 [power]
 from_ns = 457.682
 to_ns = 3242.858
+
+# Snapshot bench, beside the release bench which runs unchanged. The sign-off
+# runs it for coverage and mutants, and make snapshot-bench runs it on the RTL
+# and on the netlists.
+[[extra_bench]]
+top = "ecr_snapshot_tb"
+files = ["tb/ecr_tb_pkg.sv", "tb/ecr_snapshot_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=sum", "+test=toggle", "+test=resets", "+test=control", "+test=apb_reset_parity", "+test=core_reset_first_cycle", "+test=join", "+test=order", "+test=order_resets"]
