@@ -189,9 +189,9 @@ bin table for 128 cycles and takes its configuration, and only then do
 You may reset either domain alone. A core reset discards every primitive,
 record, command and stamp in flight, empties every bin and clears the
 counters. The registers keep their values, and the core takes them again
-before it accepts a transfer. A transfer at one of the first five
-``core_clk`` edges after ``core_rst_n`` falls may be accepted and is then
-discarded. An APB reset returns the registers to their reset values, which
+before it accepts a transfer. The readies fall as the synchronized reset
+asserts, and a transfer accepted before then is discarded (*Coverage
+recorder interface*, Resets). An APB reset returns the registers to their reset values, which
 the core then takes as after a write. Traffic goes on, but the grid changes
 under it, so reset the APB domain alone only while the slice is idle or uses
 the reset grid. On a grid other than the reset grid, write ``GRID`` back

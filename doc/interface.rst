@@ -536,13 +536,14 @@ Ordering and collisions
    * - A register write while a configuration transfer is on its way
      - The new set is sent once the transfer on its way has landed. The core
        takes each set whole and ends with the last one written. A set
-       overwritten before it was sent never reaches the core. In release 1.3
-       a set written while a snapshot is pending is sent after that snapshot
-       (see `Counters and snapshots`_).
+       overwritten before it was sent never reaches the core. A set written
+       while a snapshot is pending is sent after the snapshots asked before
+       it (see `Counters and snapshots`_).
    * - An APB read and a change in the core
      - The read returns the value that the register held in the cycle before
        the access's last cycle (see `Registers`_). ``STATUS`` bits follow the
-       core through synchronizers, up to three ``apb_clk`` cycles late.
+       core through synchronizers, bit 2 up to three ``apb_clk`` cycles late
+       and bits 0 and 1 up to four.
    * - A ``SNAPSHOT`` write while a snapshot is pending
      - With clear on snapshot off, one more snapshot is taken after the
        pending one completes. Further writes before it starts merge into it.
@@ -655,8 +656,9 @@ Bits that the map does not list read 0, and writes to them are ignored.
 
 Configuration registers are copied to the core as one set after each write.
 The copy lands within 12 ``core_clk`` cycles plus 4 ``apb_clk`` cycles, and
-``STATUS[0]`` reads 0 only once it has landed. In release 1.3 a set written
-while a snapshot is pending starts that time when the snapshot completes.
+``STATUS[0]`` reads 0 only once it has landed. A set written while a
+snapshot is pending starts that time once the snapshots asked before its
+write have completed.
 After an APB reset ``STATUS[0]`` reads 1 until the reset values have landed
 in the core.
 
@@ -699,8 +701,8 @@ so the next snapshot returns its events again.
 
 Each snapshot is copied with the set of the configuration writes before its
 ``SNAPSHOT`` write. A set written while a snapshot is pending waits until
-that snapshot has completed, and a snapshot waits for a set written before
-it. An APB reset counts as a write of the reset values. While the core is
+the snapshots asked before it have completed, and a snapshot waits for a set
+written before it. An APB reset counts as a write of the reset values. While the core is
 not ready (``STATUS[2]`` reads 0), sets cross first, so a snapshot pending
 then is copied with the set that the core holds once it is ready.
 
@@ -714,7 +716,9 @@ then is copied with the set that the core holds once it is ready.
    * - ``SNAPSHOT`` written while ``STATUS[1]`` reads 1
      - With the bit at 1 in the pending snapshot's set, the write joins that
        snapshot. There is one copy and one reading. With the bit at 0, one
-       more snapshot follows with the same set, as in release 1.2.
+       more snapshot follows and answers every such write. It waits for any
+       set written before the last of them and is copied with it, and
+       otherwise takes the pending snapshot's set.
      - yes
    * - ``CONTROL[2]`` changed while ``STATUS`` reads 0 in bits 0 and 1
      - The set starts to cross at once. Every later snapshot is copied with
@@ -726,11 +730,12 @@ then is copied with the set that the core holds once it is ready.
        after the change waits for it and is copied with the new value.
      - yes
    * - ``CONTROL[2]`` changed while ``STATUS[1]`` reads 1
-     - The new set waits until the pending snapshot has completed, and that
-       snapshot is copied with the earlier value. A ``SNAPSHOT`` written
-       after the change joins or follows the pending one and takes the same
-       earlier value, unless the pending one has completed by then. A driver
-       cannot tell which of the two happened.
+     - The new set waits until the pending snapshot has completed. A
+       ``SNAPSHOT`` written after the change joins a snapshot under way with
+       the earlier value at 1, and both take the earlier value. Otherwise it
+       waits for the new set and takes the new value, together with a
+       pending snapshot that has not started. A driver cannot tell which of
+       the two happened.
      - no
    * - ``SNAPSHOT`` written while the core is in reset, clearing or taking its
        set, the first ``apb_clk`` cycle after ``core_rst_n`` rises included
@@ -799,13 +804,16 @@ for at least 4 ``apb_clk`` cycles.
        snapshot completes, before the reset values cross. Release 1.2
        abandons both, although a transfer already on its way may still land.
 
-Count the rising edges of ``core_clk`` after ``core_rst_n`` falls. The core
-reset reaches the core logic at the third or fourth edge, and the tiles one
-edge later. A transfer at one of the first five edges may be accepted, and is
-then discarded with the rest of the traffic. From the sixth edge on,
-``prim_ready``, ``replay_ready``, ``cov_valid`` and ``replay_done_valid`` are
-0. Before then, coverage and completion transfers are free, and ``cov_valid``
-and ``replay_done_valid`` may fall without a transfer.
+Count the rising edges of ``core_clk`` after ``core_rst_n`` falls. The
+synchronized core reset asserts at the second edge, or at the third when the
+synchronizer's first stage takes the fall an edge late. From then on,
+``prim_ready`` and ``replay_ready`` are 0, so a transfer can be accepted only
+at the first two edges, or the first three in that case, and is then discarded
+with the rest of the traffic. The core logic takes the reset one edge after it
+asserts, and the tiles one edge later. From the sixth edge on, ``cov_valid``
+and ``replay_done_valid`` are 0. Before then, coverage and completion
+transfers are free, and ``cov_valid`` and ``replay_done_valid`` may fall
+without a transfer.
 After ``core_rst_n`` rises, the slice clears its bin table for 128 cycles and
 takes the configuration. Only then do ``prim_ready`` and ``replay_ready``
 rise, and no transfer is accepted before. With the APB domain out of reset

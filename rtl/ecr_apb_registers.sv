@@ -29,6 +29,8 @@ module ecr_apb_registers (
     logic [7:0]   tile_enable;
     logic         config_acknowledge_synced;
     logic         snapshot_acknowledge_synced;
+    logic         config_acknowledge_settled;
+    logic         snapshot_acknowledge_settled;
     logic         core_running_synced;
     logic         core_ready_synced;
     logic [9:0]   word;
@@ -53,8 +55,8 @@ module ecr_apb_registers (
     logic         snapshot_start;
     logic         snapshot_complete;
     logic         snapshot_merge;
-    logic         snapshot_open;
     logic         snapshot_ahead;
+    logic         snapshot_first;
     logic [255:0] counter_copy;
     logic [31:0]  status;
     logic [31:0]  read_value;
@@ -83,6 +85,16 @@ module ecr_apb_registers (
         .d   (core_ready),
         .q   (core_ready_synced)
     );
+
+    // Settle each acknowledge one more cycle
+    // A core reset returns both acknowledges and table_ready to 0 at one core edge, and their
+    // synchronizers may see the falls an apb_clk edge apart. One more stage on each
+    // acknowledge lets the reset be seen no later than any acknowledge that it causes, so a
+    // reset never passes for a completed transfer, whatever the order of arrival.
+    always_ff @(posedge clk) begin
+        config_acknowledge_settled <= config_acknowledge_synced;
+        snapshot_acknowledge_settled <= snapshot_acknowledge_synced;
+    end
 
     // Decode the word address
     assign word = paddr[11:2];
@@ -126,9 +138,9 @@ module ecr_apb_registers (
     // the set of the writes before it. While the core is in reset or clearing, its end sits
     // at phase 0. Return the request to 0 and mark the set dirty, so that the core takes
     // the registers again once it runs.
-    assign config_pending = config_request != config_acknowledge_synced;
+    assign config_pending = config_request != config_acknowledge_settled;
     assign config_start = config_dirty & !config_pending & core_running_synced & rst_n
-                        & !(snapshot_ahead & core_ready_synced);
+                        & !(snapshot_first & core_ready_synced);
 
     // Keep the request phase through an APB reset
     // Returning it to 0 there would show the core a transfer that the register side never
@@ -164,24 +176,26 @@ module ecr_apb_registers (
     end
 
     // Request a snapshot when one is wanted, the core holds a set and no set goes first
-    assign snapshot_pending = snapshot_request != snapshot_acknowledge_synced;
+    assign snapshot_pending = snapshot_request != snapshot_acknowledge_settled;
     assign snapshot_start = snapshot_wanted & !snapshot_awaiting & !snapshot_pending & core_running_synced
                           & core_ready_synced & !config_pending & !(config_dirty & !snapshot_ahead) & rst_n;
     assign snapshot_complete = snapshot_awaiting & !snapshot_pending;
 
-    // Mark a set changed while a snapshot is wanted or awaited
-    // An APB reset changes the set as a write does. The mark clears once no snapshot is
-    // left, and at a core reset, after which the set always crosses first.
-    assign snapshot_open = snapshot_wanted | snapshot_awaiting;
+    // Mark a wanted snapshot that was asked before the changed set
+    // Only such a snapshot and the awaited one go ahead of the set. A SNAPSHOT write after the
+    // set's write makes the wanted snapshot wait for the set, and so does its start, after
+    // which nothing is wanted. An APB reset changes the set as a write does. A core reset
+    // clears the mark, since the set then always crosses first.
+    assign snapshot_first = snapshot_awaiting | (snapshot_wanted & snapshot_ahead);
 
     always_ff @(posedge clk) begin
         if (!core_running_synced) begin
             snapshot_ahead <= 1'b0;
         end else if (!rst_n) begin
-            snapshot_ahead <= snapshot_ahead | snapshot_open;
-        end else if (config_write & snapshot_open) begin
-            snapshot_ahead <= 1'b1;
-        end else if (!snapshot_open) begin
+            snapshot_ahead <= snapshot_ahead | snapshot_wanted;
+        end else if (config_write) begin
+            snapshot_ahead <= snapshot_wanted & !snapshot_start & (snapshot_ahead | !config_dirty);
+        end else if ((snapshot_write & !snapshot_merge) | snapshot_start) begin
             snapshot_ahead <= 1'b0;
         end
     end

@@ -112,8 +112,12 @@ module ecr_dispatcher (
     logic        done_load;
     logic [5:0]  outstanding;
     logic [5:0]  outstanding_next;
+    logic        command_ready;
 
     // Accept commands
+    // Ready is held low while the reset is asserted, since the acceptance register falls only
+    // at the edge at which the reset acts.
+    assign replay_ready = command_ready && rst_n;
     assign transfer = replay_valid && replay_ready;
     assign pop = take_request && advance;
     assign command_count_next = command_count + {2'd0, transfer} - {2'd0, pop};
@@ -124,13 +128,13 @@ module ecr_dispatcher (
             command_count <= 3'd0;
             outstanding <= 6'd0;
             next_id <= 5'd0;
-            replay_ready <= 1'b0;
+            command_ready <= 1'b0;
             count_replay <= 1'b0;
         end else begin
             command_count <= command_count_next;
             outstanding <= outstanding_next;
             next_id <= next_id + {4'd0, transfer};
-            replay_ready <= cfg_replay_enable && table_ready && command_count_next < 3'd4 && outstanding_next < 6'd32;
+            command_ready <= cfg_replay_enable && table_ready && command_count_next < 3'd4 && outstanding_next < 6'd32;
             count_replay <= transfer;
         end
     end

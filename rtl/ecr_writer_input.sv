@@ -21,7 +21,12 @@ module ecr_writer_input (
     logic         skid_load;
     logic         main_valid_next;
     logic         skid_valid_next;
+    logic         input_ready;
 
+    // Hold ready low while the reset is asserted
+    // The occupancy register falls only at the edge at which the reset acts, so without the
+    // gate one transfer could be accepted in the first cycle of the reset and then lost.
+    assign prim_ready = input_ready & rst_n;
     assign accept = prim_valid & prim_ready;
 
     // Decide where the word goes
@@ -37,11 +42,11 @@ module ecr_writer_input (
         if (!rst_n) begin
             main_valid <= 1'b0;
             skid_valid <= 1'b0;
-            prim_ready <= 1'b0;
+            input_ready <= 1'b0;
         end else begin
             main_valid <= main_valid_next;
             skid_valid <= skid_valid_next;
-            prim_ready <= enable & !skid_valid_next;
+            input_ready <= enable & !skid_valid_next;
         end
     end
 
