@@ -115,10 +115,11 @@ module ecr_dispatcher (
     logic        command_ready;
 
     // Accept commands
-    // Ready is held low while the reset is asserted, since the acceptance register falls only
-    // at the edge at which the reset acts.
+    // The port's ready is the register gated by the reset, since the register falls only at
+    // the edge at which the reset acts. Loads inside take the register alone, which keeps the
+    // reset tree off their enables, and the reset discards a load in that cycle.
     assign replay_ready = command_ready && rst_n;
-    assign transfer = replay_valid && replay_ready;
+    assign transfer = replay_valid && command_ready;
     assign pop = take_request && advance;
     assign command_count_next = command_count + {2'd0, transfer} - {2'd0, pop};
     assign outstanding_next = outstanding + {5'd0, transfer} - {5'd0, replay_done_valid && replay_done_ready};

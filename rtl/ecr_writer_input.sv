@@ -24,10 +24,11 @@ module ecr_writer_input (
     logic         input_ready;
 
     // Hold ready low while the reset is asserted
-    // The occupancy register falls only at the edge at which the reset acts, so without the
-    // gate one transfer could be accepted in the first cycle of the reset and then lost.
+    // The occupancy register falls only at the edge at which the reset acts, so the port's
+    // ready is gated by the reset. Loads inside take the register alone, which keeps the
+    // reset tree off their enables, and the reset discards a load in that cycle.
     assign prim_ready = input_ready & rst_n;
-    assign accept = prim_valid & prim_ready;
+    assign accept = prim_valid & input_ready;
 
     // Decide where the word goes
     assign main_free = !main_valid | take;
