@@ -96,14 +96,17 @@ placements.
      - closed
    * - R7
      - A 32x32 triangle 16 pixels into a bin gives the slice one record of
-       2x2 stamps and 256 pixel tests a cycle. At eight stamps a record every
-       change of bin must hide its take.
+       2x2 stamps and at most 256 pixel tests a cycle. At eight stamps a
+       record every change of bin must hide its take.
      - major
-     - Count the eight stamps within the bin, use bin-aligned bin-sized
-       triangles at full load, and take the next bin during the current walk.
-     - ``+test=workload`` (512 pixel tests a cycle) and ``+test=small_bins``
-       with 8-stamp records across many bins.
-     - closed
+     - Take the next bin during the current walk. Primitives that straddle
+       bin edges get no fix, because the walk sends one record a cycle
+       (*Coverage recorder specification*, Throughput), so the target is
+       missed for them.
+     - In ``make rate-bench``, ``+test=straddle`` gives 196 pixel tests a
+       cycle for such triangles. ``+test=workload``, ``+test=aligned`` and
+       ``+test=small_bins`` give 512 with records of 16 and 8 stamps.
+     - missed
    * - R8
      - A core reset alone after an even number of configuration transfers
        left both toggles at 0. The core saw no change and binned with the

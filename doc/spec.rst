@@ -236,16 +236,22 @@ uncertainty.
 Throughput
 ~~~~~~~~~~
 
-The slice tests 512 pixels a cycle (8 tiles of 64 pixels), which is 563 G
-pixel tests a second at 1.1 GHz. This rate needs a record every cycle and
-every tile busy. A record whose box holds n stamps keeps its tile busy for n
-cycles, so with records of eight or more stamps the walk's one record a cycle
-is enough for eight tiles. A primitive counts as eight stamps only by its box
-within the bin. A bin-sized triangle that starts 16 pixels into a bin gives
-each bin a box of 2x2 stamps, and the slice then tests 256 pixels a cycle. The
-full-load workload therefore uses bin-aligned, bin-sized triangles of 16
-stamps a record. Because takes run at one a cycle and the free map takes two
-frees a cycle, the rate holds for bins of one record too.
+Eight tiles of 64 pixels test at most 512 pixels a cycle, which is 563 G
+pixel tests a second at 1.1 GHz. A record whose box within its bin holds n
+stamps keeps its tile busy for n cycles, and the walk sends one record a cycle.
+Records of eight stamps or more therefore give 512 pixel tests a cycle, and
+records of n < 8 stamps give at most 64 n. Because takes run at one a cycle and
+the free map takes two frees a cycle, this holds for bins of one record too.
+
+A primitive's box is cut at the bin edges, so a primitive of eight stamps or
+more that straddles bin edges can give records of fewer stamps, and the slice
+then tests fewer pixels a cycle. A bin-sized triangle whose box starts 16
+pixels into a bin across and down gives records of 2x2 stamps. Binning beside
+replay can hold the rate lower still. A walk's store read holds every append
+whose write meets its bank, so while the walk reads one record a cycle the
+writer appends fewer than one. Where each primitive gives the slice one record
+of a few stamps, the walk then waits for binning. The full-load workload uses
+bin-aligned, bin-sized triangles of 16 stamps a record.
 
 Special cases
 -------------
