@@ -288,12 +288,14 @@ timing that you can observe.
 
 After ``core_rst_n`` falls, the reset reaches the core logic 2 to 3 cycles
 later and the tiles one cycle after that, through a registered copy beside
-each tile. The ready outputs are not gated by the raw reset, because that
-input may reach only its synchronizer. A transfer in those first cycles may
-therefore be accepted and is discarded with the rest of the traffic. After
-the reset ends, the bin table clears its 128 words in all four banks at once
-(128 cycles) and the core takes the configuration. Only then do
-``prim_ready`` and ``replay_ready`` rise.
+each tile. ``prim_ready`` and ``replay_ready`` are their registers gated by
+the synchronized reset, since the registers fall only at the edge at which the
+reset acts. No transfer is therefore accepted while the reset is asserted, and
+one accepted in the cycles before is discarded with the rest of the traffic.
+The readies are not gated by the raw reset, because that input may reach only
+its synchronizer. After the reset ends, the bin table clears its 128 words in
+all four banks at once (128 cycles) and the core takes the configuration. Only
+then do ``prim_ready`` and ``replay_ready`` rise.
 
 A reset of the APB domain alone returns the registers to their reset values,
 which then cross to the core as after a write. ``apb_pready`` stays low until
@@ -307,6 +309,15 @@ Writes to ``CONTROL``, ``GRID`` and ``TILE_ENABLE`` cross to the core as one
 set, by a toggle handshake with held data. Counters count in the core and
 cross back as a snapshot, also by a toggle handshake, when you write
 ``SNAPSHOT``. Both are qualified crossings through ``ecr_sync``.
+
+Each acknowledge passes one more flop after its synchronizer before the
+register side compares it with its request. A core reset lowers both
+acknowledges and ``table_ready`` at one core edge, and their synchronizers may
+resolve the falls an ``apb_clk`` edge apart. With the extra stage the register
+side sees the reset no later than an acknowledge fall that the reset causes,
+so a reset never passes for a completed transfer, in either order.
+``core_ready`` needs no such stage, since the register side's reset branch
+decides the outcome whichever of the two it sees first.
 
 A core reset restarts both ends of each handshake from phase 0. Without
 this, a core reset after an even number of transfers would leave the request
@@ -323,11 +334,15 @@ snapshot that copy would also restart the counters, and its events would
 reach no reading.
 
 Release 1.3 orders the two handshakes. A snapshot starts only while the core
-holds a set (``STATUS[2]``), no set is on its way and no set written before
-it waits. A set written, or reset, while a snapshot is wanted or awaited
-waits for that snapshot. So each snapshot is copied with the set of the
-writes before it, and the first snapshot after a core reset comes after the
-core has taken its set again. A ``SNAPSHOT`` write during a snapshot that
+holds a set (``STATUS[2]``), no set is on its way and no set written before it
+waits. A set written, or reset, waits for the snapshot under way and for a
+wanted snapshot that was asked before the set's write, which
+``snapshot_ahead`` marks. A ``SNAPSHOT`` write after the set's write clears
+the mark, so the wanted snapshot then waits for the set, and a stream of
+``SNAPSHOT`` writes holds a set back by at most one snapshot under way and one
+follow-up. So each snapshot is copied with the set of the writes before its
+last ``SNAPSHOT`` write, and the first snapshot after a core reset comes after
+the core has taken its set again. A ``SNAPSHOT`` write during a snapshot that
 clears the counters joins it, since a second copy would restart the counters
 and overwrite the first copy before it is read.
 
