@@ -50,6 +50,18 @@ def bench_runs(config, name):
     return fields
 
 
+def moved_design(design, folder):
+    """Return the design with its RTL files taken from folder, a copy of rtl/."""
+    moved = dict(design)
+    moved["files"] = []
+    for path in design["files"]:
+        copy = os.path.join(folder, os.path.basename(path))
+        if not os.path.isfile(copy):
+            fail(f"{copy} is missing from the RTL copy {folder}")
+        moved["files"].append(copy)
+    return moved
+
+
 def source_files(design, netlist, tile_netlist):
     """Return the design's files, with the top's netlist and the tile's in place of their RTL."""
     files = []
@@ -113,6 +125,7 @@ def main():
     parser.add_argument("--config", default="signoff/ecr_top.toml")
     parser.add_argument("--bench", default="ecr_snapshot_tb", help="the top module of the extra bench")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--rtl-dir", help="take the design's RTL files from this copy of rtl/")
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH",
                         help="a top netlist to run as well as the RTL")
     parser.add_argument("--tile-netlist", default="build/ecr_tile/final.v")
@@ -125,6 +138,8 @@ def main():
     args = parser.parse_args()
 
     design = read_design(args.design)
+    if args.rtl_dir:
+        design = moved_design(design, args.rtl_dir)
     bench = bench_runs(args.config, args.bench)
     period = design["clocks"][0]["period_ns"]
     tests = args.only or bench["plusargs"]
@@ -143,7 +158,7 @@ def main():
 
     # Run the RTL, then every test on every netlist side by side
     rtl_files = memories + source_files(design, None, None) + [os.path.join(ROOT, "sim", "ICGx1_ASAP7_75t_R.sv")]
-    results = run_rtl(tests, rtl_files + bench["files"], bench["inc"], bench["top"], args.work, period, 8)
+    results = run_rtl(tests, rtl_files + bench["files"], bench["inc"], bench["top"], args.work, period, 4)
     jobs = []
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for level, files in levels:

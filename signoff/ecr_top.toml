@@ -79,4 +79,4 @@ to_ns = 3242.858
 top = "ecr_snapshot_tb"
 files = ["tb/ecr_tb_pkg.sv", "tb/ecr_snapshot_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=sum", "+test=toggle", "+test=resets", "+test=control", "+test=apb_reset_parity", "+test=core_reset_first_cycle", "+test=join", "+test=order", "+test=order_resets"]
+plusargs = ["+test=sum", "+test=toggle", "+test=resets", "+test=control", "+test=apb_reset_parity", "+test=core_reset_first_cycle", "+test=join", "+test=order", "+test=order_resets", "+test=reset_ready", "+test=config_stream"]

@@ -451,6 +451,19 @@ module ecr_snapshot_tb;
   int replays_since_reset;
   int window_prims;
   int window_replays;
+  int window_prim_edges;
+  int window_replay_edges;
+  int window_prim_ready;
+  int window_replay_ready;
+  int ready_check_edge;
+  real core_fall_ns;
+  real edge_one_ns;
+
+  // Note the time of each fall of core_rst_n
+  always @(core_rst_n) begin
+    if (core_rst_n === 1'b0) core_fall_ns = $realtime;
+  end
+
   bit prev_in_reset;
   bit prev_prim_valid;
   bit prev_prim_fire;
@@ -508,16 +521,39 @@ module ecr_snapshot_tb;
     if (core_fall_edges == 1) begin
       window_prims = 0;
       window_replays = 0;
+      window_prim_edges = 0;
+      window_replay_edges = 0;
+      window_prim_ready = 0;
+      window_replay_ready = 0;
+      edge_one_ns = $realtime;
     end
+
+    // Allow the late case, in which the fall meets edge 1 and the synchronized reset asserts after edge 3
+    if (core_fall_edges == 2) ready_check_edge = (core_fall_ns == edge_one_ns) ? 4 : 3;
+
     if (in_window && prim_fire) window_prims++;
     if (in_window && replay_fire) window_replays++;
+
+    // Note the readies and transfers at each edge of the window
+    if (in_window) begin
+      if (prim_ready === 1'b1) window_prim_ready |= 1 << core_fall_edges;
+      if (replay_ready === 1'b1) window_replay_ready |= 1 << core_fall_edges;
+      if (prim_fire) window_prim_edges |= 1 << core_fall_edges;
+      if (replay_fire) window_replay_edges |= 1 << core_fall_edges;
+    end
     if (core_rst_n === 1'b1) reset_cycles++;
 
-    // Check the ports from the sixth edge of a core reset and during the clear
-    if (core_fall_edges >= 6) begin
+    // Check the readies from the third edge of a core reset, once the synchronized reset is asserted
+    // The first reset is judged only from its sixth edge, since the design starts from a random state.
+    if (core_fall_edges >= ready_check_edge && (checks_armed || core_fall_edges >= 6)) begin
       if (prim_ready !== 1'b0 || replay_ready !== 1'b0) begin
-        fail($sformatf("reset: prim_ready %b replay_ready %b on edge %0d of core reset", prim_ready, replay_ready, core_fall_edges));
+        fail($sformatf("reset: prim_ready %b replay_ready %b on edge %0d of core reset, with the synchronized reset asserted",
+                       prim_ready, replay_ready, core_fall_edges));
       end
+    end
+
+    // Check the other outputs from the sixth edge of a core reset, and the readies during the clear
+    if (core_fall_edges >= 6) begin
       if (cov_valid !== 8'h00 || replay_done_valid !== 1'b0) begin
         fail($sformatf("reset: cov_valid %b replay_done_valid %b on edge %0d of core reset", cov_valid, replay_done_valid, core_fall_edges));
       end
@@ -1887,12 +1923,241 @@ module ecr_snapshot_tb;
       final_readings("order_resets, after the sweeps");
     endtask
 
+    // Offer a primitive and a replay command in every cycle while offers_on is set
+    // The primitive is a bin-sized triangle in an owned bin and the command replays that bin.
+    // With offer_empty_box the primitive has an empty stamp box instead, so its bin is culled
+    // and binning makes no record.
+    bit offers_on;
+    bit offers_running;
+    bit offer_replays;
+    bit offer_empty_box;
+
+    task run_offers();
+      int step;
+      offers_running = 1;
+      step = 0;
+      while (offers_on) begin
+        int bx;
+        int by;
+        bx = 2 * (4 + step % 8);
+        by = 2 * (4 + (step / 8) % 8);
+        if (prim_queue.size() < 2) begin
+          if (offer_empty_box) prim_queue.push_back(set_ranges(bin_triangle(bx, by, 0), bx, bx, by, by, 4 * bx + 3, 4 * bx, 4 * by, 4 * by + 3));
+          else prim_queue.push_back(bin_triangle(bx, by, step % 2));
+          step++;
+        end
+        if (offer_replays && replay_queue.size() < 2) replay_bin_xy(bx, by);
+        tick();
+      end
+      offers_running = 0;
+    endtask
+
+    task start_offers(input bit replays, input bit empty_box);
+      offer_replays = replays;
+      offer_empty_box = empty_box;
+      offers_on = 1;
+      fork
+        run_offers();
+      join_none
+    endtask
+
+    task stop_offers();
+      offers_on = 0;
+      while (offers_running) tick();
+    endtask
+
+    // List the edges set in a mask of edges 1 to 5
+    function string edge_list(int mask);
+      string list;
+      list = "";
+      /* verilator unroll_disable */ for (int n = 1; n <= 5; n++) begin
+        if ((mask >> n) & 1) list = {list, (list == "") ? "" : " ", $sformatf("%0d", n)};
+      end
+      return (list == "") ? "none" : list;
+    endfunction
+
+    // Assert core_rst_n alone offset ns after a core_clk edge, with prim_valid and replay_valid high
+    // Held offers run from 30 cycles before the fall. Fresh offers start at the fall on an idle
+    // slice, so that both readies are 1 up to the reset. After the reset every offered bin is
+    // replayed, and the scoreboard, which discarded the transfers of the window, must see only
+    // the records binned since.
+    task ready_trial(input real offset, input bit fresh, input string where);
+      int late_prims;
+      int late_replays;
+      wait_core_ready();
+      if (!fresh) begin
+        start_offers(1, 0);
+        wait_cycles(30);
+      end
+      @(posedge core_clk);
+      #(offset);
+      core_rst_n = 0;
+      if (fresh) start_offers(1, 0);
+      wait_cycles(12);
+      stop_offers();
+      prim_queue.delete();
+      replay_queue.delete();
+      $display("INFO %s: prim_ready 1 at edges %s, replay_ready 1 at edges %s, primitives taken at edges %s, commands at edges %s", where,
+               edge_list(window_prim_ready), edge_list(window_replay_ready), edge_list(window_prim_edges), edge_list(window_replay_edges));
+      if (((window_prim_ready >> 2) & 1) && ((window_replay_ready >> 2) & 1)) ready_trials_reached++;
+
+      // Fail a transfer after the synchronized reset asserted
+      late_prims = window_prim_edges >> ready_check_edge;
+      late_replays = window_replay_edges >> ready_check_edge;
+      if (late_prims != 0 || late_replays != 0) begin
+        fail($sformatf("%s: a transfer was accepted at edge %0d or later of the core reset (primitives at edges %s, commands at edges %s)",
+                       where, ready_check_edge, edge_list(window_prim_edges), edge_list(window_replay_edges)));
+      end
+      @(negedge core_clk);
+      core_rst_n = 1;
+      wait_core_ready();
+
+      // Replay every offered bin
+      /* verilator unroll_disable */ for (int step = 0; step < 64; step++) replay_bin_xy(2 * (4 + step % 8), 2 * (4 + step / 8));
+      wait_binned();
+      replay_waiting();
+      wait_quiet();
+      check_all_replayed();
+    endtask
+
+    // Test: readies across the assertion of core_rst_n
+    // core_rst_n falls at six offsets within a core_clk cycle, with held and with fresh offers.
+    // The monitor fails a ready that is 1 from the third edge on. A transfer accepted at edge
+    // 3 or later, or any coverage or completion of a discarded transfer, fails as well. The
+    // readings after the last reset must add up to the scoreboard's counts since it.
+    int ready_trials_reached;
+
+    task test_reset_ready();
+      real fractions[6];
+      fractions = '{0.05, 0.25, 0.45, 0.55, 0.75, 0.95};
+      reset_both();
+      ready_trials_reached = 0;
+      /* verilator unroll_disable */ for (int f = 0; f < 6; f++) begin
+        /* verilator unroll_disable */ for (int fresh = 0; fresh < 2; fresh++) begin
+          real offset;
+          string kind;
+          offset = fractions[f] * core_period;
+          kind = (fresh != 0) ? "fresh" : "held";
+          ready_trial(offset, fresh[0], $sformatf("reset_ready, fall %0.3f ns after an edge, %s offers", offset, kind));
+        end
+      end
+      $display("INFO reset_ready: %0d of 12 trials had both readies at 1 on edge 2", ready_trials_reached);
+      if (ready_trials_reached < 6) fail("bench: fewer than half the reset_ready trials had both readies at 1 on edge 2, so the check at edge 3 tests little");
+      start_epoch();
+      set_clear(1, 1, "reset_ready");
+      final_readings("reset_ready");
+    endtask
+
+    // Watch prim_ready fall after a CONTROL write that turns binning off
+    // landing_ns is the core_clk edge after which prim_ready reads 0. It must stay 0 while watching.
+    bit watching;
+    real landing_ns;
+
+    task watch_landing();
+      landing_ns = -1.0;
+      while (watching && prim_ready !== 1'b0) tick();
+      if (prim_ready === 1'b0) landing_ns = $realtime - 0.05;
+      while (watching) begin
+        tick();
+        if (prim_ready !== 1'b0) begin
+          fail($sformatf("config_stream: prim_ready rose again %0.1f ns after it fell, with binning off", $realtime - landing_ns));
+          break;
+        end
+      end
+    endtask
+
+    // Write SNAPSHOT 75 times, and CONTROL with binning off right after the tenth
+    // A primitive with an empty stamp box is offered in every cycle, so prim_ready falls once the
+    // set lands. idle puts an idle apb_clk cycle before a write at random. pause stops the writes
+    // for 100 apb_clk cycles after the CONTROL write, so that the follow-up asked before it may
+    // go first. The set lands within 12 core_clk plus 4 apb_clk cycles after the snapshot pending
+    // at its write completes. That snapshot and a follow-up asked before the write take one
+    // round trip each, for which the same time is allowed, and prim_ready falls at most two
+    // core_clk edges after the set lands.
+    task stream_trial(input bit clear, input bit idle, input bit pause, input string where);
+      logic [31:0] unused;
+      logic error;
+      real control_ns;
+      real stream_ns;
+      real bound_ns;
+      real waited_ns;
+      bound_ns = 3.0 * (12.0 * core_period + 40.0) + 2.0 * core_period;
+      set_clear(clear, 1, where);
+      start_offers(0, 1);
+      wait_cycles(20);
+      if (prim_ready !== 1'b1) fail($sformatf("%s: prim_ready %b before the stream, with binning on", where, prim_ready));
+      control_ns = 0.0;
+      /* verilator unroll_disable */ for (int w = 1; w <= 75; w++) begin
+        apb_access(1, REG_SNAPSHOT, 32'(w), unused, error, !(idle && random_percent(50)));
+        if (error !== 1'b0) fail("APB: write to SNAPSHOT set pslverr");
+        if (w == 10) begin
+          write_now(REG_CONTROL, clear ? 32'h6 : 32'h2);
+          control_ns = apb_reply_ns;
+          watching = 1;
+          fork
+            watch_landing();
+          join_none
+          if (pause) begin
+            /* verilator unroll_disable */ repeat (100) @(negedge apb_clk);
+          end
+        end
+      end
+      stream_ns = apb_reply_ns;
+
+      // Judge the wait once STATUS is idle
+      wait_status_idle(where);
+      wait_cycles(4);
+      watching = 0;
+      wait_cycles(2);
+      waited_ns = landing_ns - control_ns;
+      if (landing_ns < 0.0) begin
+        fail($sformatf("%s: prim_ready still 1 with STATUS idle, %0.1f ns after the CONTROL write that turned binning off", where, $realtime - control_ns));
+      end
+      else begin
+        $display("INFO %s: prim_ready fell %0.1f ns after the CONTROL write (bound %0.1f ns), the last SNAPSHOT write completed %0.1f ns after it",
+                 where, waited_ns, bound_ns, stream_ns - control_ns);
+        if (waited_ns > stream_wait_worst) stream_wait_worst = waited_ns;
+        if (waited_ns > bound_ns) begin
+          fail($sformatf("%s: prim_ready still 1 %0.1f ns after the CONTROL write that turned binning off, above the bound of %0.1f ns",
+                         where, waited_ns, bound_ns));
+        end
+      end
+      expect_register(REG_CONTROL, clear ? 32'h6 : 32'h2);
+
+      // Turn binning on again and let the held primitive through
+      stop_offers();
+      prim_queue.delete();
+      set_clear(clear, 1, where);
+      wait_core_ready();
+      wait_binned();
+    endtask
+
+    // Test: a configuration set written during a stream of SNAPSHOT writes
+    real stream_wait_worst;
+
+    task test_config_stream();
+      reset_both();
+      start_epoch();
+      stream_wait_worst = 0.0;
+      stream_trial(0, 0, 0, "config_stream, bit 0, back to back");
+      /* verilator unroll_disable */ for (int n = 0; n < 3; n++) stream_trial(0, 1, 0, $sformatf("config_stream, bit 0, idle cycles %0d", n));
+      stream_trial(1, 0, 0, "config_stream, bit 1, back to back");
+      /* verilator unroll_disable */ for (int n = 0; n < 2; n++) stream_trial(1, 1, 0, $sformatf("config_stream, bit 1, idle cycles %0d", n));
+      stream_trial(0, 0, 1, "config_stream, bit 0, follow-up asked and writes paused");
+      stream_trial(0, 1, 1, "config_stream, bit 0, follow-up asked and writes paused, idle cycles");
+      $display("INFO config_stream: longest wait %0.1f ns", stream_wait_worst);
+      drain("config_stream");
+    endtask
+
     task run_test();
       core_period = period_ns;
       traffic_gap = 3;
       traffic_on = 0;
       hold_primitives = 0;
       traffic_running = 0;
+      offers_on = 0;
+      offers_running = 0;
+      watching = 0;
       readings = 0;
       clearing_readings = 0;
       core_clear = 0;
@@ -1907,6 +2172,8 @@ module ecr_snapshot_tb;
         "join": test_join();
         "order": test_order();
         "order_resets": test_order_resets();
+        "reset_ready": test_reset_ready();
+        "config_stream": test_config_stream();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -1963,6 +2230,13 @@ module ecr_snapshot_tb;
     replays_since_reset = 0;
     window_prims = 0;
     window_replays = 0;
+    window_prim_edges = 0;
+    window_replay_edges = 0;
+    window_prim_ready = 0;
+    window_replay_ready = 0;
+    ready_check_edge = 3;
+    core_fall_ns = 0.0;
+    edge_one_ns = -1.0;
     prev_in_reset = 1;
     prev_prim_valid = 0;
     prev_prim_fire = 0;

@@ -38,3 +38,21 @@ def test_netlists_replace_their_rtl():
     design = {"files": ["rtl/ecr_top.sv", "rtl/ecr_tile.sv", "rtl/ecr_sync.sv"]}
     assert bench_runs.source_files(design, "top.v", "tile.v") == ["top.v", "tile.v", "rtl/ecr_sync.sv"]
     assert bench_runs.source_files(design, None, None) == design["files"]
+
+
+# Take the RTL from a copy of rtl/
+def test_rtl_copy_replaces_the_design_files(tmp_path):
+    design = {"top": "ecr_top", "files": ["rtl/ecr_top.sv", "rtl/ecr_sync.sv"]}
+    for name in ("ecr_top.sv", "ecr_sync.sv"):
+        (tmp_path / name).write_text("module m; endmodule\n")
+    moved = bench_runs.moved_design(design, str(tmp_path))
+    assert moved["files"] == [str(tmp_path / "ecr_top.sv"), str(tmp_path / "ecr_sync.sv")]
+    assert design["files"] == ["rtl/ecr_top.sv", "rtl/ecr_sync.sv"]
+
+
+# Refuse a copy that lacks one of the design's files
+def test_rtl_copy_missing_a_file_fails(tmp_path):
+    design = {"top": "ecr_top", "files": ["rtl/ecr_top.sv", "rtl/ecr_sync.sv"]}
+    (tmp_path / "ecr_top.sv").write_text("module m; endmodule\n")
+    with pytest.raises(SystemExit):
+        bench_runs.moved_design(design, str(tmp_path))
