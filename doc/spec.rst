@@ -312,12 +312,15 @@ cross back as a snapshot, also by a toggle handshake, when you write
 
 Each acknowledge passes one more flop after its synchronizer before the
 register side compares it with its request. A core reset lowers both
-acknowledges and ``table_ready`` at one core edge, and their synchronizers may
-resolve the falls an ``apb_clk`` edge apart. With the extra stage the register
-side sees the reset no later than an acknowledge fall that the reset causes,
-so a reset never passes for a completed transfer, in either order.
-``core_ready`` needs no such stage, since the register side's reset branch
-decides the outcome whichever of the two it sees first.
+acknowledges, ``table_ready`` and ``core_ready`` at one core edge, and their
+synchronizers may resolve the falls an ``apb_clk`` edge apart. With the extra
+stage the register side sees the reset no later than an acknowledge fall that
+the reset causes, so a reset never passes for a completed transfer.
+``STATUS[0]`` also reads 1 while the register side sees the core's end in
+reset, since a set whose transfer ends in that cycle is marked to be sent
+again only at the next edge. ``core_ready`` needs no extra stage. Seen first,
+it may let a set start, which the reset branch then returns to be sent again
+at the next edge, so the outcome is the same in either order.
 
 A core reset restarts both ends of each handshake from phase 0. Without
 this, a core reset after an even number of transfers would leave the request

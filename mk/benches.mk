@@ -30,7 +30,7 @@ register-bench: $(REGISTERS)/obj/sim
 
 # Take each mend out of a copy of the RTL and see its test fail: name, bench, test of the
 # snapshot bench
-FAULTS := ready:snapshot:reset_ready follow:snapshot:config_stream reset_order:registers:-
+FAULTS := ready:snapshot:reset_ready follow:snapshot:config_stream reset_order:registers:- reset_status:registers:-
 
 faults:
 	@for entry in $(FAULTS); do \

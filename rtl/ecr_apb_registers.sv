@@ -241,7 +241,11 @@ module ecr_apb_registers (
     end
 
     // Assemble the status word
-    assign status = {29'd0, core_ready_synced, snapshot_wanted | snapshot_awaiting, config_dirty | config_pending};
+    // Bit 0 also shows the core's end out of reset. In the cycle in which a core reset is
+    // first seen, its acknowledge fall may already have ended the pending transfer while the
+    // set is marked dirty only at the next edge.
+    assign status = {29'd0, core_ready_synced, snapshot_wanted | snapshot_awaiting,
+                     config_dirty | config_pending | !core_running_synced};
 
     // Select the read value
     always_comb begin
