@@ -115,7 +115,7 @@ $(TOP)/synth.inputs: $(RTL) tools/synth.tcl constraints/ecr_top.func.sdc $(TILE)
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(call synthesize,ecr_top,$(TOP),$(TILE)/views/ecr_tile_SS.lib)
 
-$(TOP)/floorplan.inputs: $(TOP)/synth.v $(COMMON) flow/ecr_top/setup.tcl tools/layout_hooks.tcl flow/ecr_top/floorplan.tcl flow/ecr_top/power.tcl constraints/ecr_top.func.sdc $(TILE)/views/ecr_tile.lef FORCE
+$(TOP)/floorplan.inputs: $(TOP)/synth.v $(COMMON) flow/ecr_top/setup.tcl tools/layout_hooks.tcl flow/ecr_top/floorplan.tcl flow/ecr_top/pins.txt flow/ecr_top/power.tcl constraints/ecr_top.func.sdc $(TILE)/views/ecr_tile.lef FORCE
 	$(stamp)
 
 $(TOP)/floorplan.odb $(TOP)/floorplan.def &: $(TOP)/floorplan.inputs

@@ -90,6 +90,13 @@ puts "eco: [llength $candidates] hold cells on paths within $trim_setup ps of se
 report_worst_slack -max
 report_worst_slack -min
 
+# Repair setup once more after the trim
+# A cell taken out hands its loads to the cell that drove it, which can be a weak delay
+# cell that the trim judged by its old load.
+repair_timing -setup -setup_margin 20
+report_worst_slack -max
+report_worst_slack -min
+
 # Legalize the new and resized cells alone
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -202,6 +202,19 @@ set_io_pin_constraint -region [format "left:%.3f-%.3f" $strip_y [expr {$die_heig
     -pin_names [lmap port [get_ports apb_*] {get_full_name $port}]
 place_pins -hor_layers M4 -ver_layers M5
 
+# Hold every pin at its place in the released top
+# The pin placer's result depends on the netlist, so a change of the RTL would move pins
+# within their regions and change the hand-off LEF. The list sets each pin back.
+set pin_list [open [file join [file dirname [info script]] pins.txt]]
+foreach line [split [read $pin_list] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+close $pin_list
+
 # Tap the wells within reach of every cell, the logic columns included
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
