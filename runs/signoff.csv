@@ -17,32 +17,16 @@ ecr_tile,wire_length_um,66293.5
 ecr_top,bench_pixel_tests_per_cycle,512
 ecr_top,bench_replay_latency_cycles,10
 ecr_top,bench_small_bin_pixel_tests_per_cycle,512
-ecr_top,cell_area_um2,6215.66
+ecr_top,cell_area_um2,6303.42
 ecr_top,core_area_um2,60259.5
 ecr_top,die_area_um2,60973.9
 ecr_top,excepted_endpoints,1168
 ecr_top,exceptions,18
-ecr_top,hold_slack_ns,0.01459
+ecr_top,hold_slack_ns,0.014852
 ecr_top,max_delays_ns,0.909
 ecr_top,period_ns,0.909
-ecr_top,power_mw,142.491
-ecr_top,setup_slack_ns,0.030514
-ecr_top,synth_cells,29671
+ecr_top,power_mw,142.466
+ecr_top,setup_slack_ns,0.028566
+ecr_top,synth_cells,29851
 ecr_top,timed_endpoints,41114
-ecr_top,wire_length_um,573694
-ecr_top_eco1,bench_pixel_tests_per_cycle,512
-ecr_top_eco1,bench_replay_latency_cycles,10
-ecr_top_eco1,bench_small_bin_pixel_tests_per_cycle,512
-ecr_top_eco1,cell_area_um2,6243.14
-ecr_top_eco1,core_area_um2,60259.5
-ecr_top_eco1,die_area_um2,60973.9
-ecr_top_eco1,excepted_endpoints,1172
-ecr_top_eco1,exceptions,18
-ecr_top_eco1,hold_slack_ns,0.01459
-ecr_top_eco1,max_delays_ns,0.909
-ecr_top_eco1,period_ns,0.909
-ecr_top_eco1,power_mw,142.51
-ecr_top_eco1,setup_slack_ns,0.030514
-ecr_top_eco1,synth_cells,29616
-ecr_top_eco1,timed_endpoints,41130
-ecr_top_eco1,wire_length_um,579685
+ecr_top,wire_length_um,571437
