@@ -1,11 +1,15 @@
 Functional ECOs
 ===============
 
-This folder holds the late changes that are made on a signed-off top
-without touching its RTL, scripts or databases. Each change is a patch that
-``make`` applies to a copy of ``rtl/`` and ``tb/`` under ``build/``. The files
-under ``eco/`` run at commit 6fb5d48 and are outside the build and CI, so check
-out that commit to use the targets below.
+This folder holds the late change of release 1.3, made on release 1.2's
+signed-off top without touching its RTL, scripts or databases. Release 1.4
+carries the patch in ``rtl/`` and ``tb/`` and lays the top out again, so
+nothing here is built or run by CI. The make files, scripts, stage scripts,
+tests, test cases and sign-off configuration of the ECO are kept in
+``mk/``, ``scripts/``, ``flow/``, ``tests/``, ``cases/`` and ``signoff/``
+below. They run at commit 6fb5d48, where they sit at their old places in
+the project's own folders, so check out that commit to use the targets
+below.
 
 .. list-table:: Changes
    :header-rows: 1
@@ -33,5 +37,5 @@ To change the patch, apply it to a copy, edit the copy and write the patch
 again with ``diff -u``, with ``a/`` and ``b/`` paths from the project's root
 so that ``patch -p1`` takes it. New files are diffed against ``/dev/null``.
 
-The snapshot bench is ``tb/ecr_snapshot_tb.sv``, and *Coverage recorder
+In release 1.4 the snapshot bench is ``tb/ecr_snapshot_tb.sv``, and *Coverage recorder
 testbench* (Snapshot bench, Bench targets) describes it and its targets.
