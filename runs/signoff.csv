@@ -20,7 +20,7 @@ ecr_top,bench_small_bin_pixel_tests_per_cycle,512
 ecr_top,cell_area_um2,6303.42
 ecr_top,core_area_um2,60259.5
 ecr_top,die_area_um2,60973.9
-ecr_top,excepted_endpoints,1168
+ecr_top,excepted_endpoints,1172
 ecr_top,exceptions,18
 ecr_top,hold_slack_ns,0.014852
 ecr_top,max_delays_ns,0.909
@@ -28,5 +28,5 @@ ecr_top,period_ns,0.909
 ecr_top,power_mw,142.466
 ecr_top,setup_slack_ns,0.028566
 ecr_top,synth_cells,29851
-ecr_top,timed_endpoints,41114
+ecr_top,timed_endpoints,41200
 ecr_top,wire_length_um,571437

@@ -97,6 +97,65 @@ repair_timing -setup -setup_margin 20
 report_worst_slack -max
 report_worst_slack -min
 
+# Drive each wide scan enable net with an x4 cell at least
+# The sign-off's timer reads the slew at the far pins of these long nets about twice as
+# high as this timer does, 0.447 against 0.208 ns at SS on an INVx2 driving 17 enables.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set enables 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+            incr enables
+        }
+    }
+    if {$enables < 12 || $driver eq ""} {
+        continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(INV|BUF)x([0-9]+)[a-z]*_ASAP7_75t_(R|L|SL)$} $master -> kind size vt] && $size < 4} {
+        replace_cell [$driver getName] ${kind}x4_ASAP7_75t_$vt
+        puts "eco: [$driver getName] from $master to ${kind}x4_ASAP7_75t_$vt for $enables enables"
+    }
+}
+
+# Put a buffer back between each input port and its logic
+# Repair may take out a port buffer that it first replaced by a buffer of its own, which
+# leaves logic cells on the port's net.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set logic {}
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend logic $iterm
+        }
+    }
+    if {[llength $logic] == 0} {
+        continue
+    }
+    regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ name
+    set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+    set buffered [odb::dbNet_create $block port_net_$name]
+    foreach iterm $logic {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set first [[lindex $logic 0] getInst]
+    $buffer setLocation {*}[$first getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco: buffered port [$bterm getName] before [llength $logic] logic pins"
+}
+report_worst_slack -max
+report_worst_slack -min
+
 # Legalize the new and resized cells alone
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
