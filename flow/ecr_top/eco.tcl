@@ -56,12 +56,53 @@ repair_hold 15
 set trim_setup 30
 set trim_hold 15
 
+# Find the hold cells before each output port and behind each tile output
+# The tiles' port budgets count their delay on the paths from the tiles' outputs, although
+# the top's own constraints leave those paths room. Hold repair at global route put two
+# cells before each of 125 coverage ports, where the routed wires later gave every one of
+# them 90 ps of hold.
+set block [ord::get_db_block]
+set port_cells [dict create]
+set port_delays {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+            break
+        }
+        if {[string match hold* [$driver getName]]} {
+            dict set port_cells [$driver getName] 1
+        } elseif {[string match HB* [[$driver getMaster] getName]]} {
+            lappend port_delays [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Add the hold cells behind the tiles' outputs, which the same budgets count
+set tile_outputs [get_pins -quiet -of_objects [get_cells g_tile*] -filter "direction == output"]
+foreach cell [get_fanout -from $tile_outputs -flat -only_cells] {
+    set name [get_full_name $cell]
+    if {[string match hold* $name]} {
+        dict set port_cells $name 1
+    }
+}
+
 # List the candidates, worst setup first
 set candidates {}
 foreach cell [get_cells hold*] {
     set name [get_full_name $cell]
     set slack [get_property [get_pins $name/Y] slack_max]
-    if {$slack < $trim_setup} {
+    if {$slack < $trim_setup || [dict exists $port_cells $name]} {
         lappend candidates [list $slack $name]
     }
 }
@@ -72,7 +113,7 @@ foreach candidate [lsort -real -index 0 $candidates] {
     set name [lindex $candidate 1]
     set output [get_pins $name/Y]
     set input [get_pins $name/A]
-    if {[get_property $output slack_max] >= $trim_setup} {
+    if {[get_property $output slack_max] >= $trim_setup && ![dict exists $port_cells $name]} {
         continue
     }
     set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
@@ -86,7 +127,20 @@ foreach candidate [lsort -real -index 0 $candidates] {
         puts [format "eco: kept %s, setup %.1f ps, hold left %.1f ps" $name [lindex $candidate 0] $left]
     }
 }
-puts "eco: [llength $candidates] hold cells on paths within $trim_setup ps of setup, [llength $trimmed] taken out"
+puts "eco: [llength $candidates] hold cells on paths within $trim_setup ps of setup or before output ports, [llength $trimmed] taken out"
+
+# Size each delay cell that repair made of a port buffer back to a buffer, where the
+# port keeps its hold margin
+foreach name $port_delays {
+    set master [get_property [get_cells $name] ref_name]
+    replace_cell $name BUFx2_ASAP7_75t_R
+    if {[get_property [get_pins $name/Y] slack_min] < $trim_hold} {
+        replace_cell $name $master
+        puts "eco: kept $name as $master"
+    } else {
+        puts "eco: $name from $master to BUFx2_ASAP7_75t_R"
+    }
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -100,7 +154,6 @@ report_worst_slack -min
 # Drive each wide scan enable net with an x4 cell at least
 # The sign-off's timer reads the slew at the far pins of these long nets about twice as
 # high as this timer does, 0.447 against 0.208 ns at SS on an INVx2 driving 17 enables.
-set block [ord::get_db_block]
 foreach net [$block getNets] {
     set enables 0
     set driver ""
