@@ -273,28 +273,27 @@ functional mode.
      - ``scan_in`` and ``scan_out`` 6k to 6k+5 for tile k
    * - 15 of the top
      - core
-     - 472, and 473 in chains 55 and 62 (release 1.3: and 49)
+     - 472, and 473 in chains 52, 57 and 62
      - ``scan_in`` and ``scan_out`` 48 to 62
    * - 1 of the top
      - APB
-     - 360 (release 1.3: 363)
+     - 365
      - ``scan_in[63]``, ``scan_out[63]``
 
-That is 25,218 flops, 2,222 in each tile and 7,442 in the top, and 25,222
-with 7,446 in the top in release 1.3. The counts come from the chain files
-of the routed top (``make views``). The chains
-are stitched by place after global placement, and the top's again by leaf
-clock net after its clock tree, so their order comes from the layout. The
-tile's place stage writes its order file as ``build/ecr_tile/scan_chains.txt``
+That is 25,224 flops, 2,222 in each tile and 7,448 in the top. The counts come
+from the chain files of the routed top (``make views``). The chains are
+stitched by place after global placement, and the top's again by leaf clock
+net after its clock tree, so their order comes from the layout. The tile's
+place stage writes its order file as ``build/ecr_tile/scan_chains.txt``
 (``flow/common/scan_chains.tcl``), and the top's clock stage writes
-``build/ecr_top/clock_scan_chains.txt`` (``flow/common/scan_procs.tcl``).
-The hand-off gives both as ``LEVEL.scan_chains.txt``. Each chain has a header line with its
-index, input port, output port, clock, length and inversion parity, followed
-by its flops by instance name from input to output. The tile's file holds
-for all eight tiles, and at the top chain j of tile k runs from
-``scan_in[6k+j]`` to ``scan_out[6k+j]``. The scan flops have only an
-inverting output, so a chain of parity 1 returns its data inverted. No chain
-ends on the first stage of a synchronizer.
+``build/ecr_top/clock_scan_chains.txt`` (``flow/common/scan_procs.tcl``). The
+hand-off gives both as ``LEVEL.scan_chains.txt``. Each chain has a header line
+with its index, input port, output port, clock, length and inversion parity,
+followed by its flops by instance name from input to output. The tile's file
+holds for all eight tiles, and at the top chain j of tile k runs from
+``scan_in[6k+j]`` to ``scan_out[6k+j]``. The scan flops have only an inverting
+output, so a chain of parity 1 returns its data inverted. No chain ends on the
+first stage of a synchronizer.
 
 ``make scan-check-top`` shifts a pattern through all 64 chains of the routed
 netlists, tiles included, in a zero-delay simulation of 517 cycles, and
@@ -335,6 +334,36 @@ the table. The kit's RAM model ORs write data into the old word and drives
 unknowns while ``ce_in`` is low, and its regfile model has one port and no
 write mask, unlike its LEF.
 
+Release 1.4
+-----------
+
+Release 1.4 mends three faults at the resets and the crossings. The top is
+a new layout from synthesis, and the tile is release 1.2's. For the chip
+this changes the following, and nothing else.
+
+* ``prim_ready`` and ``replay_ready`` fall as the synchronized core reset
+  asserts, so no transfer is accepted while the logic behind the port is in
+  reset (*Coverage recorder interface*, Resets).
+* A set written during a stream of ``SNAPSHOT`` writes waits for at most the
+  snapshot under way and one follow-up asked before it. A snapshot or set
+  pending at a core reset is taken again after the reset, and ``STATUS``
+  bits 0 and 1 follow the core up to four ``apb_clk`` cycles late.
+* The outline, pins, port budgets, supplies and clocks are unchanged. The
+  top's LEF equals that of releases 1.2 and 1.3 byte for byte, and the
+  tile's views equal release 1.2's apart from the date stamps of its GDS.
+* The top has 7,448 flops. The APB chain has 365 and returns its data
+  inverted. Core chains 52, 57 and 62 have 473 flops and the others 472, and
+  chains 49, 51, 52, 54 and 60 return their data inverted. The hand-off
+  chain file gives the order.
+* In the stand-alone SDC files the mean clock arrival at SS is 512.7 ps for
+  ``core_clk`` and 197.4 ps for ``apb_clk``, against 492.6 ps and 208.5 ps
+  in release 1.3, and the port delays name other reference registers.
+* The top's slack is +25.1 ps setup at SS and +14.8 ps hold at FF, and its
+  full-load power 10.68 mW (``030-release``).
+
+Take the top's GDS, netlists, SPEF, Liberty, chain file and stand-alone SDC
+files of release 1.4 from ``build/handoff/`` (``make views``).
+
 Release 1.3
 -----------
 
@@ -357,7 +386,7 @@ following, and nothing else.
   its worst paths lie outside the change. The top's full-load power rose
   0.02 mW (``027-eco1``).
 
-The ECO's views are built by ``make eco1-views`` into
+At commit 6fb5d48 the ECO's views are built by ``make eco1-views`` into
 ``build/handoff_eco1/``, in the same form as the views below. The tile's
 views are release 1.2's, unchanged. Of the top's views only the LEF is
 unchanged, so take its GDS, netlists, SPEF, Liberty, chain file and
@@ -372,11 +401,11 @@ Limits of the hand-off
 Every figure that rests on the SRAM views is an estimate, as `SRAMs`_ says,
 and the GDS holds no SRAM layout.
 
-The delivered databases of release 1.3 are those that ``make signoff``
-rebuilt from a clean checkout of its commit, 6fb5d48 (run ``028-release``):
-the tile and the ECO'd top. Those of release 1.2 came from its commit,
-524b506 (run ``025-release``), and that commit rebuilds them byte for byte.
-Release 1.3 and Release 1.2 in the README give the verdicts of each level
+The delivered databases of release 1.4 are those that ``make signoff``
+rebuilt from a clean checkout of its commit, c1d15ea (run
+``030-release``). Those of release 1.3 came from commit 6fb5d48 (run
+``028-release``) and those of release 1.2 from commit 524b506 (run
+``025-release``). Release 1.4 in the README gives the verdicts of each level
 and of every project check. These limits stand:
 
 * The sign-off has no crosstalk analysis, and the top's router was set to
@@ -408,10 +437,10 @@ Tile budgets
 tile's own constraints at every pin of every tile copy. It takes late data at
 SS and early data at FF, in the functional mode at every port and in the
 shift mode at the scan ends, and counts both levels from the mean clock
-arrival at the top's registers. In the release 1.2 layout every pin meets
-its budget, with the least margin, 12.3 ps, at the early record pins, and
-20.0 ps late at ``cov_ready``, on the sign-off's parasitics (run
-``022-signoff``). *Floorplan*, section *Tile budgets at the top*, gives
+arrival at the top's registers. In the release 1.4 layout every pin meets
+its budget, with the least margins 12.0 ps early at the record pins and
+12.4 ps late at ``rst_n``, on the sign-off's parasitics (run
+``030-release``). *Floorplan*, section *Tile budgets at the top*, gives
 the figures of each group of ports. The budgets of the ports wired straight
 to the top's pins include the top's port buffers, so a chip that moves those
 pins or their buffers must time the tile pins again. If you rebuild

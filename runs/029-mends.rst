@@ -110,6 +110,54 @@ repairs setup once more after the trim. That upsized one cell (commit
 ef193e6), and the hand-off LEF of the new top equals release 1.2's and
 1.3's byte for byte.
 
+Scan enables and port buffers
+-----------------------------
+
+The first release run of this layout (``030-release``, commit 13a0a81)
+failed the top's electrical check::
+
+   fail slew/func/SS: 18 pins over; worst u_broadcast.east_record[208]$_DFFE_PP_/SE 0.4465 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: replay_done_ready
+
+The slew is on one net, an ``INVx2`` placed by repair that drives 16 scan
+enables and a clock gate across the east launch fence. On the same
+parasitics the layout tool's timer reads 0.208 ns at those pins, so no
+repair saw the net. The ECO stage now sizes the driver of each net with 12
+or more scan enables up to an x4 cell, 112 drivers in this layout. The port
+buffer of ``replay_done_ready`` had been replaced at placement by a repair
+buffer, which a later repair took out, and the port then drove an ``AND2``
+directly. The ECO stage now puts a ``BUFx2`` between each input port and any
+logic cell on its net, which it did for ``replay_done_ready`` and
+``scan_en``. With both (commit 1cab6b9) the layout ends at +29.9 ps setup
+and +15.0 ps hold in the flow's timing, the hand-off LEF still equals
+release 1.2's, and ``signoff run signoff/ecr_top.toml --only
+electrical,slack`` passes with +28.2 ps and +14.8 ps.
+
+Tile budgets
+------------
+
+The same release run failed ``make tile-budgets`` on the sign-off's
+parasitics, with 116 tile pins over their late budgets at SS::
+
+   func SS max out cov_valid cov_mask cov_tag cov_pos 808 pins, budget 460 ps, top 548.8 ps, margin -88.8 ps, 113 misses
+   func SS max out rec_credit rec_retired busy         24 pins, budget 560 ps, top 572.2 ps, margin -12.2 ps, 1 miss
+
+Hold repair at global route had put two hold cells before each of 125
+coverage ports and made delay cells of 128 output buffers, where release
+1.2's layout had none. On the routed wires each of those ports had about
+90 ps of hold. The stage's trim looked only at cells within 30 ps of a
+setup limit of the top's own constraints, which leave these paths room,
+while the tiles' budgets count their delay. The trim now also takes the
+hold cells before each output port and behind each tile output, and sizes
+each port buffer that repair made a delay cell back to ``BUFx2``, wherever
+15 ps of hold remain. It took out 267 of 285 candidates and sized 128
+buffers back (commit c1d15ea). On the layout's own parasitics every tile
+pin then meets its budget, with the least margins 1.8 ps late at
+``rec_credit`` and 12.6 ps early at the record pins.
+
+Layouts
+-------
+
 .. list-table:: Top layouts of this run, the flow's own timing at SS and FF
    :header-rows: 1
    :widths: 30 14 14 14 28
@@ -141,6 +189,16 @@ ef193e6), and the hand-off LEF of the new top equals release 1.2's and
      - release 1.2's
    * - Pins held, setup repaired after the trim (ef193e6)
      - +29.6
+     - +15.0
+     - 0
+     - release 1.2's
+   * - Scan enable drivers sized, port buffers back (1cab6b9)
+     - +29.9
+     - +15.0
+     - 0
+     - release 1.2's
+   * - Hold cells trimmed on the tiles' budgeted paths (c1d15ea)
+     - +29.3
      - +15.0
      - 0
      - release 1.2's

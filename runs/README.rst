@@ -279,3 +279,21 @@ own area.
      - as ``027-eco1``
      - 0
      - as ``027-eco1``
+   * - ``029-mends``
+     - three mends at the resets and the crossings, as a new top run from
+       synthesis with every pin held at release 1.2's place
+     - +25.1
+     - 0
+     - +14.8
+     - 2,645 overflowing gcell edges
+     - 0
+     - 6,291 um2 of top cells
+   * - ``030-release``
+     - release 1.4 signed off by ``make signoff SIGNOFF_RELEASE=1`` from a
+       clean checkout
+     - +25.1
+     - 0
+     - +14.8
+     - as ``029-mends``
+     - 0
+     - as ``029-mends``
